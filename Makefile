@@ -15,9 +15,9 @@ include flow/synth.mk
 include flow/pnr.mk
 
 # own checks of the targets that signoff does not measure
-.PHONY: own-checks latency four-state scan-shift scan-shift-placed topmetal2 port-compare
+.PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare
 
-own-checks: latency four-state scan-shift topmetal2 port-compare kit-diff
+own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare kit-diff
 
 # read-to-LLR latency of the RTL, limit 14 cycles
 latency:
@@ -26,6 +26,10 @@ latency:
 # no unknown control output after both resets, RTL and synthesized netlist (Icarus)
 four-state: $(BUILD)/1_synth.v
 	tests/four_state/run.sh
+
+# the same on the final netlist, written from the final database
+four-state-final: $(BUILD)/6_final.odb
+	FINAL_ODB=$(BUILD)/6_final.odb tests/four_state/run.sh
 
 # scan shift through all eight chains of the final database; chain lengths from the chain report
 scan-shift: $(BUILD)/6_final.odb
@@ -64,9 +68,12 @@ early: $(BUILD)/4_place.odb
 
 # every level from the layout to the sign-off command and the own checks; outside CI
 .PHONY: signoff
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/dmap
-	$(MAKE) own-checks
+# The own checks run after a failing sign-off too, and either failure fails the target.
+signoff: final views timing
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/dmap || status=$$?; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # what CI runs on every landing
 .PHONY: ci

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Four-state run in Icarus of the RTL and of the synthesized netlist, with the kit's cell models
-set -euo pipefail
+# Four-state run in Icarus of the RTL and the synthesized netlist, or of a routed database, with the kit's cell models
+set -Eeuo pipefail
 cd "$(dirname "$0")/../.."
 
 fail() {
@@ -9,7 +9,11 @@ fail() {
 }
 trap 'fail "command failed at line $LINENO"' ERR
 
-for tool in iverilog vvp python3 timeout; do
+# FINAL_ODB selects the routed database instead of the RTL and the synthesized netlist.
+final_odb=${FINAL_ODB:-}
+tools="iverilog vvp python3 timeout"
+[ -z "$final_odb" ] || tools="$tools openroad"
+for tool in $tools; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -20,16 +24,15 @@ models="$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_1024x64_c2_
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 bench=tests/four_state/dmap_four_state_tb.sv
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-netlist=${BUILD_DIR:-build/dmap}/1_synth.v
 for file in $models $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $rtl $bench; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-out=build/four_state
+out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p $out
 
 # Icarus does not run concurrent assertions, so they are left out here; the Verilator benches run them.
-compile="iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s dmap_four_state_tb"
+compile="iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -I tests/common -s dmap_four_state_tb"
 library="-l $cells/sg13g2_stdcell.v -l $cells/sg13g2_udp.v"
 
 run() {
@@ -42,29 +45,47 @@ run() {
   echo "four-state $name: ${result#FOUR-STATE PASS: }"
 }
 
+# Every flop is renamed to a wrapper that adds a clock-to-Q delay to the kit's model.
+run_netlist() {
+  local name=$1
+  local source=$2
+  local rename=()
+  local delayed=""
+  [ -f "$source" ] || fail "missing $source"
+  for master in $(grep -oE '^\s*sg13g2_\w+' "$source" | sort -u); do
+    case $master in
+      sg13g2_*lgcp*) ;;
+      sg13g2_*df*|sg13g2_dl[hl]*)
+        [ -f tests/four_state/${master}_q_delay.v ] || fail "$name: no delayed model for $master"
+        rename+=(-e "s/^(\s*)$master /\1${master}_q_delay /")
+        delayed="$delayed tests/four_state/${master}_q_delay.v"
+        ;;
+    esac
+  done
+  [ -n "$delayed" ] || fail "$name: no flops found in $source"
+  sed -E "${rename[@]}" "$source" > $out/$name.v
+  $compile -o $out/$name.vvp $bench $out/$name.v $delayed $models $library > $out/${name}_build.log 2>&1 \
+    || fail "$name: Icarus build failed, see $out/${name}_build.log"
+  run $name
+}
+
+# routed database, without fill, decap and antenna cells
+if [ -n "$final_odb" ]; then
+  [ -f "$final_odb" ] || fail "missing $final_odb"
+  FINAL_ODB=$final_odb FINAL_NETLIST=$out/final_database.v timeout 600 \
+    openroad -exit -no_init -threads 1 tests/four_state/write_netlist.tcl > $out/final_database.log 2>&1 \
+    || fail "final: write_verilog failed, see $out/final_database.log"
+  run_netlist final $out/final_database.v
+  echo "four-state: PASS (final netlist of $final_odb)"
+  exit 0
+fi
+
 # RTL
 $compile -o $out/rtl.vvp $bench $rtl $models $library > $out/rtl_build.log 2>&1 \
   || fail "rtl: Icarus build failed, see $out/rtl_build.log"
 run rtl
 
 # synthesized netlist
-# Every flop is renamed to a wrapper that adds a clock-to-Q delay to the kit's model.
-[ -f "$netlist" ] || fail "missing $netlist"
-for master in $(grep -oE '^\s*sg13g2_\w+' "$netlist" | sort -u); do
-  case $master in
-    sg13g2_*lgcp*) ;;
-    sg13g2_*df*|sg13g2_dl[hl]*)
-      [ -f tests/four_state/${master}_q_delay.v ] || fail "no delayed model for $master"
-      sed -E "s/^(\s*)$master /\1${master}_q_delay /" "$netlist" > $out/netlist.next
-      mv $out/netlist.next $out/netlist.v
-      netlist=$out/netlist.v
-      delayed="${delayed:-} tests/four_state/${master}_q_delay.v"
-      ;;
-  esac
-done
-[ -n "${delayed:-}" ] || fail "no flops found in the netlist"
-$compile -o $out/netlist.vvp $bench $netlist $delayed $models $library > $out/netlist_build.log 2>&1 \
-  || fail "netlist: Icarus build failed, see $out/netlist_build.log"
-run netlist
+run_netlist netlist ${BUILD_DIR:-build/dmap}/1_synth.v
 
 echo "four-state: PASS (RTL and netlist)"

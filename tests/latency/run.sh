@@ -27,7 +27,7 @@ mkdir -p $out
 
 # build and run
 timeout 1200 verilator --binary --timing --assert -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style \
-  +define+FUNCTIONAL --top-module dmap_latency_tb -Mdir $out/obj -o sim \
+  +define+FUNCTIONAL +incdir+tests/common --top-module dmap_latency_tb -Mdir $out/obj -o sim \
   $models $rtl tests/latency/dmap_latency_tb.sv > $out/build.log 2>&1 \
   || fail "Verilator build failed, see $out/build.log"
 

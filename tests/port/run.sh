@@ -37,7 +37,7 @@ simulate() {
   timeout 600 yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/${kit}_cells.v" \
     > $out/${kit}_cells.log 2>&1 || fail "$kit: read_liberty failed, see $out/${kit}_cells.log"
   timeout 1800 verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-    --top-module dmap_port_tb -Mdir $out/$kit -o sim $bench $netlist $out/${kit}_cells.v $models \
+    +incdir+tests/common --top-module dmap_port_tb -Mdir $out/$kit -o sim $bench $netlist $out/${kit}_cells.v $models \
     > $out/${kit}_build.log 2>&1 || fail "$kit: Verilator build failed, see $out/${kit}_build.log"
   local status=0
   timeout 1800 $out/$kit/sim +verilator+rand+reset+0 > $out/$kit.log 2>&1 || status=$?
