@@ -10,6 +10,7 @@ BUILD := build/dmap
 export BUILD_DIR := $(BUILD)
 STAGE := scripts/stage.sh
 SIGNOFF_CONFIG := signoff/dmap.toml
+SIGNOFF_JOBS ?= $(THREADS)
 
 include flow/synth.mk
 include flow/pnr.mk
@@ -71,7 +72,7 @@ early: $(BUILD)/4_place.odb
 # The own checks run after a failing sign-off too, and either failure fails the target.
 signoff: final views timing
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/dmap || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/dmap || status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -97,16 +97,16 @@ set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_o
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
 # scan enable, which reaches registers and clock gates in both domains
+# In shift both clocks run from the tester's one source, so the enable takes one budget,
+# counted from the core_clk registers, which hold most of its loads. The cell_clk
+# registers' tree is shorter, which leaves its hold check from core_clk with margin.
 if {$sdc_mode ne "func"} {
     set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-    set_input_delay {*}$cell_outside -max [expr {0.40 * $cell_period}] -add_delay [get_ports scan_en]
-    set_input_delay {*}$cell_outside -min 0.0 -add_delay [get_ports scan_en]
 }
 if {$sdc_mode eq "flow"} {
-    # With the functional periods the scan enable's two launch clocks are unrelated. Each
-    # domain takes it against its own clock, as in shift, where both run from one source.
-    set_false_path -from [get_clocks cell_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    # With the functional periods the two clocks are unrelated, so the enable's paths into
+    # cell_clk are left to mode shift, where both clocks have one period.
     set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cell_clk]
 
     # The flow keeps scan_en timed for the hold of the shift paths only. Its setup is

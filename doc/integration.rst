@@ -47,3 +47,10 @@ In mode ``shift`` both clock ports run at 25 MHz with ``test_mode`` high.
 ``scan_in[0]`` and ``scan_out[0]`` form the ``cell_clk`` chain and bits 1 to
 7 the ``core_clk`` chains. ``scan_en`` opens every clock gate and
 ``test_mode`` passes the reset ports straight to the registers.
+
+In shift both clocks are expected to come from the tester's one source.
+``scan_en`` and the scan ports have 40% of the 40 ns period outside the
+block, and ``scan_en`` counts from the ``core_clk`` registers' mean
+arrival, since the ``cell_clk`` tree is the shorter one. Every chain ends on
+a flop with a reset, so ``scan_out`` is low or high, never unknown, once the
+block is reset in functional use.

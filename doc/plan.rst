@@ -230,7 +230,11 @@ the reset synchronizers pass the reset port straight through and every clock
 gate is opened by ``scan_en``. Full scan uses eight chains: chain 0 holds the
 ``cell_clk`` flops and chains 1 to 7 the ``core_clk`` flops, balanced by
 length and stitched by location. No chain ends on a synchronizer's first
-stage.
+stage, and every chain ends on a flop with a reset, so that ``scan_out`` is
+known after reset in functional use. ``scan_en`` reaches about 5,400 scan
+flops and clock gates through its own buffer tree of four levels, built by
+location after placement. Left to the resizer, the same net became one
+string of over a hundred buffers, which missed the shift budget by 15 ns.
 
 Clock gates sit on the lanes and reducer, which are stopped while no cell is
 in flight, on each window's configuration registers, and on the composite

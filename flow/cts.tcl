@@ -3,7 +3,10 @@ source [file join [file dirname [info script]] session.tcl]
 
 load_design $build_dir/4_place.odb
 read_constraints 0
-set_dont_use $dont_use_cells
+
+# A repair buffer of size 1 on a long net to an SRAM input left 1.1 ns of slew after
+# extraction against its limit of 0.6 ns, so repair starts from size 2.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set block [ord::get_db_block]
 
 # SRAM clock pins out of the tree
@@ -46,20 +49,9 @@ proc iterm_center {iterm} {
 
 # Tree nets over the fanout limit
 # The tree builder leaves a few top-level nets driving up to 32 buffers. Their loads are
-# cut into compact groups of at most 8 by halving along the longer side, and each group
-# gets a buffer at its centre. Every load of such a net gains the same stage.
-proc split_loads {loads} {
-    if {[llength $loads] <= 8} {
-        return [list $loads]
-    }
-    set xs [lmap load $loads { lindex $load 1 }]
-    set ys [lmap load $loads { lindex $load 2 }]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $index $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
-}
+# cut into compact groups of at most 8, and each group gets a buffer at its centre, so
+# every load of such a net gains the same stage.
+source [file join [file dirname [info script]] fanout_tree.tcl]
 
 set split_count 0
 set pending [lmap net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { set net } else { continue } }]
@@ -73,7 +65,7 @@ while {[llength $pending]} {
         }
     }
     if {[llength $loads] <= 8} continue
-    foreach group [split_loads $loads] {
+    foreach group [fanout_tree_groups $loads 8] {
         set xs [lmap load $group { lindex $load 1 }]
         set ys [lmap load $group { lindex $load 2 }]
         set name clock_split_$split_count
@@ -207,9 +199,9 @@ proc remove_branch {created pin_iterm} {
 # Each SRAM clock pin hangs on the tap that brings it closest to sram_lead ns ahead of the
 # registers' mean at the slow corner. Taps are ranked by an estimate, and the best few are
 # built and timed. Each timing corrects the delay per stage that the next estimate uses.
-# The lead is 0.8 ns after extraction. Placement estimates gave the branches 0.1 ns more
-# lead than extraction did in a routed trial, so the target here is 0.9 ns.
-set sram_lead 0.9
+# With the clock wire RC of Metal5, the routed and extracted lead came out 0.05 to 0.1 ns
+# above this estimate.
+set sram_lead 0.8
 set stage_delay 0.2
 set trials 5
 set branch_log [open $build_dir/reports/5_cts_sram_branches.rpt w]
@@ -387,7 +379,9 @@ report_clocks $build_dir/reports/5_cts_clocks_before_repair.rpt
 # repair at both corners
 set summary [open $build_dir/reports/5_cts_slack.rpt w]
 report_slack_summary $summary before
-repair_design -slew_margin 10 -cap_margin 10
+# The SRAM data inputs allow 0.6 ns of slew, and their long nets extract slower than
+# estimated, so repair keeps a fifth of every limit in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 detailed_placement

@@ -4,19 +4,21 @@ source [file join [file dirname [info script]] session.tcl]
 load_design $build_dir/6_route.odb
 read_corner_spefs [dict create slow $build_dir/6_route_slow.spef fast $build_dir/6_route_fast.spef]
 read_constraints 1
-set_dont_use $dont_use_cells
+
+# A repair buffer of size 1 on a long net to an SRAM input left 1.1 ns of slew after
+# extraction against its limit of 0.6 ns, so repair starts from size 2.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set reports $build_dir/reports
 set block [ord::get_db_block]
 
 set summary [open $reports/6_eco_slack.rpt w]
 report_slack_summary $summary before
 
-proc electrical_violations {} {
-    set count 0
-    foreach check {-max_slew -max_capacitance -max_fanout} {
-        with_output_to_variable text { report_check_types $check -violators }
-        incr count [regexp -all {VIOLATED} $text]
-    }
+proc electrical_violations {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set handle [open $file]
+    set count [regexp -all {VIOLATED} [read $handle]]
+    close $handle
     return $count
 }
 
@@ -26,7 +28,7 @@ foreach {corner min_max} {slow max fast min slow min fast max} {
         set failing 1
     }
 }
-set electrical [electrical_violations]
+set electrical [electrical_violations $reports/6_eco_electrical_before.rpt]
 puts $summary "electrical violations before $electrical"
 
 if {!$failing && !$electrical} {
@@ -48,6 +50,42 @@ set pins_before {}
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
+
+# pins still over their slew limit
+# Once global routing is open, repair reads slews from the router's estimate, which
+# left a few SRAM data pins just over their limit. Against the extracted parasitics,
+# each driver of such a pin takes the next buffer size first, in up to three rounds.
+set next_size {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+    report_check_types -max_slew -violators > $reports/6_eco_slew_round.rpt
+    set handle [open $reports/6_eco_slew_round.rpt]
+    set text [read $handle]
+    close $handle
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "eco: slew violator $name is no single pin"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $inst] [list $inst [get_property $inst ref_name]]
+        }
+    }
+    set changed 0
+    dict for {name driver} $drivers {
+        lassign $driver inst cell
+        if {[dict exists $next_size $cell]} {
+            replace_cell $inst [dict get $next_size $cell]
+            incr changed
+        }
+    }
+    incr upsized $changed
+    if {!$changed} break
+}
+puts $summary "buffers upsized for slew $upsized"
 
 # one repair round
 global_route -start_incremental
@@ -115,6 +153,6 @@ write_db $build_dir/6_eco.odb
 
 read_corner_spefs [extract_corners $build_dir/6_eco]
 report_slack_summary $summary after
-puts $summary "electrical violations after [electrical_violations]"
+puts $summary "electrical violations after [electrical_violations $reports/6_eco_electrical.rpt]"
 close $summary
 report_run "eco"

@@ -3,7 +3,10 @@ source [file join [file dirname [info script]] session.tcl]
 
 load_design $build_dir/5_cts.odb
 read_constraints 1
-set_dont_use $dont_use_cells
+
+# A repair buffer of size 1 on a long net to an SRAM input left 1.1 ns of slew after
+# extraction against its limit of 0.6 ns, so repair starts from size 2.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set reports $build_dir/reports
 
 # The floorplan sets tracks 0.48 um apart in x and 0.42 um in y on Metal1 to Metal5,
@@ -16,6 +19,52 @@ foreach grid [[ord::get_db_block] getTrackGrids] {
     puts $handle [format "%-10s x pitch %.2f  y pitch %.2f" $layer $pitch_x $pitch_y]
 }
 close $handle
+
+# Antenna diodes at the SRAMs
+# The SRAMs' abstracts carry no antenna values, so the router's antenna check passes nets
+# that cross their edge while the kit's rule deck, which reads the gates in their layout,
+# may not. Each SRAM input with a driven net gets a diode beside its pin, and each gate
+# that an SRAM output drives gets one beside it. Legalization then finds them a site.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {block master net x y} {
+    set inst [odb::dbInst_create $block $master macro_diode_$::diodes]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr ::diodes
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set driven 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [[$other getInst] getMaster] ne [$inst getMaster]} {
+                    set driven [expr {[[[$other getInst] getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}}]
+                }
+            }
+            if {!$driven} continue
+            # The pins sit on one long edge, and the diode goes 5 um outside it.
+            set box [$iterm getBBox]
+            set macro [$inst getBBox]
+            set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ?
+                         [$macro yMin] - 5000 - 3780 : [$macro yMax] + 5000}]
+            add_diode $block $diode_master $net [$box xMin] $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+                add_diode $block $diode_master $net {*}[[$load getInst] getLocation]
+            }
+        }
+    }
+}
+puts "global route: $diodes antenna diodes at the SRAMs"
+detailed_placement
+global_connect
 
 # global route
 # Metal2 is the cells' pin layer and crowds first. Reserving most of it, and half of Metal3,
@@ -41,7 +90,9 @@ flush $summary
 
 # repair against global-route parasitics
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# The SRAM data inputs allow 0.6 ns of slew, and their long nets extract slower than
+# estimated, so repair keeps a fifth of every limit in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement

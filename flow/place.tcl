@@ -20,12 +20,21 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # half keeps each unit together instead of spreading it over the band.
 # Timing-driven mode takes about five minutes instead of one or two, and
 # leaves the slow corner over a nanosecond better after repair.
+# Its timing-driven passes keep the resizer's buffering, which strings the scan enable's
+# loads on one long chain of buffers, so that net is left alone until its own tree below.
+set_dont_touch [get_nets scan_en]
 global_placement -density 0.5 -timing_driven -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets scan_en]
 step_time "global placement"
 
 # scan chains by location
 source flow/scan_chains.tcl
 step_time "scan stitching"
+
+# scan enable tree
+source flow/fanout_tree.tcl
+fanout_tree $block scan_en sg13g2_buf_8 8 scan_en_tree
+step_time "scan enable tree"
 
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
@@ -99,8 +108,13 @@ foreach {net volts} {VDD 1.08 VSS 0.0} {
   }
   close $handle
   set_pdnsim_net_voltage -net $net -voltage $volts
-  tee -file $build_dir/reports/4_place_ir.txt -append -quiet \
-    [list analyze_power_grid -net $net -corner slow -vsrc $sources]
+  if {[catch {
+    tee -file $build_dir/reports/4_place_ir.txt -append -quiet \
+      [list analyze_power_grid -net $net -corner slow -vsrc $sources]
+  } message]} {
+    puts $::errorInfo
+    error "place: IR analysis of $net failed: $message"
+  }
 }
 step_time "IR drop"
 

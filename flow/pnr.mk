@@ -23,7 +23,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb FORCE
 		$(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/pdn.tcl
 
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb FORCE
-	$(STAGE) place $@ flow/place.tcl flow/scan_chains.tcl flow/layout_image.py $(SESSION) \
+	$(STAGE) place $@ flow/place.tcl flow/scan_chains.tcl flow/fanout_tree.tcl flow/layout_image.py $(SESSION) \
 		$(BUILD)/3_pdn.odb $(CONSTRAINTS) -- \
 		$(OPENROAD) -log $(BUILD)/logs/4_place.log flow/place.tcl
 
@@ -49,7 +49,7 @@ timing: $(foreach mode,$(TIMING_MODES),$(BUILD)/reports/7_timing_$(mode).rpt)
 
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb FORCE
 	@mkdir -p $(BUILD)/logs
-	$(STAGE) cts $@ flow/cts.tcl $(SESSION) $(BUILD)/4_place.odb $(CONSTRAINTS) -- \
+	$(STAGE) cts $@ flow/cts.tcl flow/fanout_tree.tcl $(SESSION) $(BUILD)/4_place.odb $(CONSTRAINTS) -- \
 		$(OPENROAD) -log $(BUILD)/logs/5_cts.log flow/cts.tcl
 
 $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb FORCE

@@ -166,15 +166,26 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chains [serpentine [lmap entry [lrange $by_height $first $last] {lindex $entry 0}]]
 }
 
-# the last flop of a chain must not be a synchronizer's first stage
+# A flop whose RESET_B comes from a tie cell has no reset.
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  lassign [net_source [$reset getNet]] kind source
+  return [expr {$kind eq "port" || ($kind eq "cell" && [input_count [$source getInst]] > 0)}]
+}
+
+# The last flop of a chain must not be a synchronizer's first stage, and it has a reset,
+# so that scan_out is known once the block is reset in functional use.
 set ordered {}
 foreach order $chains {
   set index [expr {[llength $order] - 1}]
-  while {$index >= 0 && [first_stage [lindex $order $index] $domain_of]} {
+  while {$index >= 0 && ([first_stage [lindex $order $index] $domain_of] || ![has_reset [lindex $order $index]])} {
     incr index -1
   }
   if {$index < 0} {
-    error "scan: a chain holds only synchronizer inputs"
+    error "scan: a chain holds no flop with a reset that is not a synchronizer input"
   }
   set tail [lindex $order $index]
   lappend ordered [concat [lreplace $order $index $index] [list $tail]]

@@ -1,4 +1,4 @@
-# Session setup for the stages after placement: threads, corners, RC and constraints
+# Session setup shared by the layout stages: threads, corners, RC and constraints
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dmap"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/dmap.sdc"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -65,8 +65,8 @@ set config_text [string map [list "\\\n" " "] [read $handle]]
 close $handle
 regexp -line {^export\s+DONT_USE_CELLS\s*\+?=\s*(.*)$} $config_text -> dont_use_cells
 
-# The SDC picks its mode from MODE and its port budgets from the tree once it is built.
-# Its mode flow has the functional clocks with the scan enable timed, so repair covers both.
+# The SDC picks its mode from MODE, flow unless another is named, and its port budgets
+# from the tree once it is built.
 proc read_constraints {tree_built {mode flow}} {
     set ::clock_tree_built $tree_built
     set ::MODE $mode
@@ -153,6 +153,18 @@ proc report_clocks {file} {
                 puts $handle [format "%-5s %-9s %-15s %5d  mean %.3f  min %.3f (%+.3f)  max %.3f (%+.3f) ns" \
                     $corner $name $label [llength $times] $mean $low [expr {$low - $mean}] $high [expr {$high - $mean}]]
             }
+            if {$corner eq "slow"} {
+                set worst 0
+                set worst_pin ""
+                dict for {pin corners} $pins {
+                    set slew [get_property $pin slew_max]
+                    if {$slew > $worst} {
+                        set worst $slew
+                        set worst_pin [get_full_name $pin]
+                    }
+                }
+                puts $handle [format "any   %-9s register clock pin slew at most %.3f ns (%s)" $name $worst $worst_pin]
+            }
             foreach inst [[ord::get_db_block] getInsts] {
                 if {![[$inst getMaster] isBlock]} continue
                 set latency [pin_latency [$inst getName]/A_CLK $name $corner]
@@ -164,7 +176,6 @@ proc report_clocks {file} {
     }
     close $handle
 }
-
 
 # Parasitics as sign-off extracts them: the platform's rules (nominal), the cut resistance
 # of the technology LEF, and the capacitance scaled to each corner by the spread of the

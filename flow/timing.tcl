@@ -6,7 +6,11 @@ set reports $build_dir/reports
 # Sign-off reads the parasitics before the constraints, so the port budgets count from the
 # extracted clock arrival.
 load_design $build_dir/6_final.odb
-read_corner_spefs [extract_corners $build_dir/timing_$mode]
+set spefs [extract_corners $build_dir/timing_$mode]
+read_corner_spefs $spefs
+dict for {corner file} $spefs {
+    file delete $file
+}
 read_constraints 1 $mode
 
 set summary [open $reports/7_timing_$mode.rpt w]

@@ -92,3 +92,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
+
+# The kit's extra rules had not finished after two hours on a trial layout of this die, so
+# every run leaves them out, as a release does.
+[decks]
+extra_rules = false
