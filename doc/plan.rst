@@ -247,11 +247,16 @@ The seven macros take 3.21 mm2. The outline is a 1.6:1 rectangle at 52%
 utilization of cells and macros, fixed at RTL freeze from the measured cell
 area. The floorplan stage computes it from the netlist after the scan swap,
 counting one tie cell for each tie load, since every flop without a reset
-ties its reset pin. For the netlist of run place-6 that is 0.766 mm2 of
-cells, a core of 3,507.4 x 2,181.1 um and a die of 3,527.5 x 2,203.7 um.
-RTL freeze has not been declared yet, so the outline still follows the
-netlist. The macros stand in two rows against the north and south core edges,
-with their pin edges facing a central logic band. The window memories are at
+ties its reset pin. RTL freeze is declared with the RTL of run route-3,
+whose netlist has 0.766 mm2 of cells. That gives a core of
+3,507.36 x 2,181.06 um and a die of 3,527.52 x 2,203.74 um, which is the
+block's outline from now on. The floorplan stage still derives it from the
+netlist, so a later RTL change that moves it must come with a reason from
+a report, a review or a failing test, and the outline must then be set
+again on purpose.
+
+The macros stand in two rows against the north and south core edges, with
+their pin edges facing a central logic band. The window memories are at
 the west end beside the cell input and the sequencer, the enhanced priors at
 the east end flush with the east edge, beside the enhanced link's pins and
 flops, and the core priors in the south row. The north row leaves a gap

@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow on the full design. Timing is at the slow
 corner (slow_1p08V_125C) with 5% OCV and the specification's uncertainty,
 with ideal clocks and placement wire estimates unless the stage says
-otherwise. Hold is at the fast corner. Cells are placed standard cells
-without the seven macros.
+otherwise, and from extracted parasitics with propagated clocks for the
+route runs. Hold is at the fast corner. Cells are standard cells without
+the seven macros, and a final count leaves out fill.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +74,33 @@ without the seven macros.
      - not run
      - 56,773 placed
      - placement_timing.rst
+   * - route-1
+     - GDS, trial on the place-6 database
+     - +0.879
+     - 0
+     - +0.054
+     - 0
+     - 0 router
+     - 58,336 final
+     - routed_timing.rst
+   * - route-2
+     - GDS, trial on the place-6 database
+     - +1.065
+     - 0
+     - +0.051
+     - 0
+     - 0 router
+     - 58,360 final
+     - routed_timing.rst
+   * - route-3
+     - GDS by ``make signoff`` (placement place-7)
+     - +1.054
+     - 0
+     - +0.048
+     - 0
+     - 0 router, sign-off drc passed (main rules)
+     - 60,015 final
+     - routed_timing.rst, signoff.csv
 
 Mutant survivors of the bench, from the mutant check on the RTL of place-5
 with the bench of the sweep run (default draw: 29 of 30 caught overall and
