@@ -104,8 +104,9 @@ command, which is the project's sign-off.
 - The sign-off command does not see the antenna diodes at the SRAM pins,
   and its antenna check reads the router's model of the SRAMs, which has no
   antenna values. The kit's antenna deck, tightened so that a diode only a
-  higher metal joins does not count, was started on the final GDS of
-  route-3 and had not finished when this was written.
+  higher metal joins does not count, reported no marker in 31 rules on the
+  final GDS of route-3 (53 minutes). It was run once outside the flow and
+  has not been tried on a layout known to break a rule.
 - The sign-off IR check feeds each rail over all 47 of its TopMetal1 pin
   shapes, which is more than a chip grid may give. The placement stage's
   estimate with three feed points a strap gave 1.56% on VDD and 1.75% on VSS
