@@ -46,15 +46,20 @@ if {[llength $plain_flops] > 0} {
 }
 
 # outline
-# The die is a 1.6:1 rectangle whose core holds cells and macros at 52%.
-# Core margins are whole sites and whole rows.
-set utilization 0.52
-set aspect 1.6
+# The outline is fixed from RTL freeze: a 1.6:1 die whose core held the cells and macros of
+# the frozen netlist at 52% (doc/plan.rst, "Outline", keeps the derivation). Core margins are
+# whole sites and whole rows.
+set core_width 3507.36
+set core_height 2181.06
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
+# cell and macro area of the netlist; tie loads share tie cells after placement
+# (flow/tie_share.tcl), at most tie_max_loads loads a cell
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -65,28 +70,16 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
-
-  # Each tie load gets a tie cell of its own further down (a flop without a reset ties its
-  # RESET_B), so those cells count in the outline too.
   if {[string match sg13g2_tie* [$master getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-        set cell_area [expr {$cell_area + ($loads - 1) * $area}]
+        set cells [expr {($loads + $tie_max_loads - 1) / $tie_max_loads}]
+        set cell_area [expr {$cell_area + ($cells - 1) * $area}]
       }
     }
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# (aspect * H - 2 mx) * (H - 2 my) = core area, solved for the die height H
-set b [expr {2.0 * ($aspect * $margin_y + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -260,6 +253,20 @@ foreach row {north south} {
 # Rows under the macros and their keep-out go, and the short pieces left in
 # the channels with them.
 cut_rows -halo_width_x $keep_out -halo_width_y $keep_out -row_min_width $macro_spacing
+
+# The cells must fit the rows that are left at the global placement's target density.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+set row_density [expr {$cell_area / $row_area}]
+puts [format "floorplan: cells %.0f um2 in rows of %.0f um2, density %.3f against the placement's %.2f" \
+  $cell_area $row_area $row_density $placement_density]
+if {$row_density > $placement_density} {
+  error [format "floorplan: the cells no longer fit the frozen outline at the placement density (%.3f > %.2f)" \
+    $row_density $placement_density]
+}
 
 # central band between the macro rows
 set band_bottom $core_bottom

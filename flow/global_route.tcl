@@ -20,51 +20,11 @@ foreach grid [[ord::get_db_block] getTrackGrids] {
 }
 close $handle
 
-# Antenna diodes at the SRAMs
-# The SRAMs' abstracts carry no antenna values, so the router's antenna check passes nets
-# that cross their edge while the kit's rule deck, which reads the gates in their layout,
-# may not. Each SRAM input with a driven net gets a diode beside its pin, and each gate
-# that an SRAM output drives gets one beside it. Legalization then finds them a site.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {block master net x y} {
-    set inst [odb::dbInst_create $block $master macro_diode_$::diodes]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr ::diodes
-}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            set driven 0
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal] && [[$other getInst] getMaster] ne [$inst getMaster]} {
-                    set driven [expr {[[[$other getInst] getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}}]
-                }
-            }
-            if {!$driven} continue
-            # The pins sit on one long edge, and the diode goes 5 um outside it.
-            set box [$iterm getBBox]
-            set macro [$inst getBBox]
-            set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ?
-                         [$macro yMin] - 5000 - 3780 : [$macro yMax] + 5000}]
-            add_diode $block $diode_master $net [$box xMin] $y
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [$load getInst] eq $inst} continue
-                add_diode $block $diode_master $net {*}[[$load getInst] getLocation]
-            }
-        }
-    }
-}
-puts "global route: $diodes antenna diodes at the SRAMs"
-detailed_placement
-global_connect
+# Antenna diodes at the SRAMs come from the router's repair below, like any other. The kit's
+# SRAM abstracts state an antenna gate area for each input pin and a diffusion area for each
+# output, so check_antennas, here and in sign-off, judges the nets across their edge.
+# (With the diodes that route-3 placed by hand taken out, check_antennas found 27 nets over
+# the limit on that layout, most of them SRAM data inputs.)
 
 # global route
 # Metal2 is the cells' pin layer and crowds first. Reserving most of it, and half of Metal3,

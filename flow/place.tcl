@@ -23,7 +23,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Its timing-driven passes keep the resizer's buffering, which strings the scan enable's
 # loads on one long chain of buffers, so that net is left alone until its own tree below.
 set_dont_touch [get_nets scan_en]
-global_placement -density 0.5 -timing_driven -pad_left 1 -pad_right 1
+global_placement -density $placement_density -timing_driven -pad_left 1 -pad_right 1
 unset_dont_touch [get_nets scan_en]
 step_time "global placement"
 
@@ -35,6 +35,11 @@ step_time "scan stitching"
 source flow/fanout_tree.tcl
 fanout_tree $block scan_en sg13g2_buf_8 8 scan_en_tree
 step_time "scan enable tree"
+
+# shared tie cells, now that their loads are placed
+source flow/tie_share.tcl
+share_ties $block $tie_max_loads $tie_tile_um
+step_time "shared tie cells"
 
 # port buffers and electrical repair
 buffer_ports -inputs -outputs

@@ -23,7 +23,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb FORCE
 		$(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/pdn.tcl
 
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb FORCE
-	$(STAGE) place $@ flow/place.tcl flow/scan_chains.tcl flow/fanout_tree.tcl flow/layout_image.py $(SESSION) \
+	$(STAGE) place $@ flow/place.tcl flow/scan_chains.tcl flow/fanout_tree.tcl flow/tie_share.tcl flow/layout_image.py $(SESSION) \
 		$(BUILD)/3_pdn.odb $(CONSTRAINTS) -- \
 		$(OPENROAD) -log $(BUILD)/logs/4_place.log flow/place.tcl
 

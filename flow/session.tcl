@@ -8,6 +8,14 @@ file mkdir $build_dir/reports
 set_thread_count $threads
 set stage_start [clock seconds]
 
+# Global placement's target density: the floorplan checks that the cells fit the rows at it.
+set placement_density 0.5
+
+# Shared tie cells (flow/tie_share.tcl): at most eight loads, the library's fanout limit,
+# inside one tile of 40 um.
+set tie_max_loads 8
+set tie_tile_um 40.0
+
 # wall time and peak memory of the session
 proc report_run {stage} {
     set handle [open /proc/[pid]/status]

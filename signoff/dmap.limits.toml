@@ -68,3 +68,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_window_cycles"
 max = 132000
+
+# outline fixed at RTL freeze: 1.6:1 at 52% starting utilization gave a die of 3,527.52 x 2,203.74 um
+[[goal]]
+figure = "die_area_um2"
+max = 7773800
