@@ -16,9 +16,10 @@ if {[info exists ::env(PLACE_ODB)]} {
 }
 
 # targets
-set start_utilization 52.0
-set start_tolerance 0.5
-set placed_growth 6.0
+# The outline is frozen at RTL freeze (doc/plan.rst, Floorplan), so utilization is reported and not held.
+set frozen_core {3507.36 2181.06}
+set frozen_die {3527.52 2203.74}
+set placed_ceiling 58.0
 set aspect 1.6
 set aspect_tolerance 0.01
 set macro_spacing 20.0
@@ -65,30 +66,50 @@ foreach path [list $floorplan_odb $place_odb] {
   }
 }
 
-# floorplan: starting utilization and outline
+# utilization of the frozen core at the floorplan
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_odb
-set floorplan_block [[$floorplan_db getChip] getBlock]
-set start [area_percent $floorplan_block]
-verdict [expr {abs($start - $start_utilization) <= $start_tolerance}] utilization_start \
-  [format "%.2f%% of the core, target %.1f%% within %.1f" $start $start_utilization $start_tolerance]
+set start [area_percent [[$floorplan_db getChip] getBlock]]
 
 read_db $place_odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# frozen outline on the manufacturing grid
+if {![$tech hasManufacturingGrid] || [$tech getManufacturingGrid] <= 0} {
+  puts "FAIL outline_grid: the technology has no manufacturing grid"
+  exit 1
+}
+set grid [$tech getManufacturingGrid]
+foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  lassign $frozen width height
+  set ok [expr {[$box dx] == round($width * $dbu) && [$box dy] == round($height * $dbu)}]
+  verdict $ok outline_$name [format "%s %.3f x %.3f um at (%.3f, %.3f), frozen %.2f x %.2f um" \
+    $name [um [$box dx]] [um [$box dy]] [um [$box xMin]] [um [$box yMin]] $width $height]
+}
+set corners [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set off_grid 0
+foreach corner $corners {
+  if {$corner % $grid != 0} {
+    incr off_grid
+  }
+}
+verdict [expr {$off_grid == 0}] outline_grid \
+  [format "%d of 8 die and core coordinates off the %.3f um grid" $off_grid [um $grid]]
+set inside [expr {[$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin] && [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax]}]
+verdict $inside outline_core_inside "core within the die"
+
 set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($ratio / $aspect - 1.0) <= $aspect_tolerance}] aspect \
-  [format "die %.2f x %.2f um, %.4f:1" [um [$die dx]] [um [$die dy]] $ratio]
-set floorplan_die [$floorplan_block getDieArea]
-verdict [expr {[$floorplan_die dx] == [$die dx] && [$floorplan_die dy] == [$die dy]}] outline \
-  "placed die equals the floorplan's"
+  [format "die %.4f:1, target %.1f:1 within %.0f%%" $ratio $aspect [expr {100 * $aspect_tolerance}]]
 
 set placed [area_percent $block]
-verdict [expr {$placed <= $start_utilization + $placed_growth}] utilization_placed \
-  [format "%.2f%% of the core, at most %.1f%%" $placed [expr {$start_utilization + $placed_growth}]]
+puts [format "utilization: %.2f%% of the core at the floorplan, %.2f%% placed" $start $placed]
+verdict [expr {$placed <= $placed_ceiling}] utilization_placed \
+  [format "%.2f%% of the core, at most %.1f%%" $placed $placed_ceiling]
 
 # macros
 set macros {}
@@ -99,7 +120,6 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $macros] == 7}] macro_count "[llength $macros] macros"
 
-set grid [$tech getManufacturingGrid]
 set north_bottom [$core yMax]
 set south_top [$core yMin]
 foreach inst $macros {
