@@ -16,9 +16,9 @@ include flow/synth.mk
 include flow/pnr.mk
 
 # own checks of the targets that signoff does not measure
-.PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare
+.PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare em-check
 
-own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare kit-diff
+own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare kit-diff em-check
 
 # read-to-LLR latency of the RTL, limit 14 cycles
 latency:
@@ -47,6 +47,16 @@ topmetal2: $(BUILD)/6_final.gds
 # IHP netlist against the sky130 reference netlist: same LLR beats on the same core_clk cycles
 port-compare: $(BUILD)/1_synth.v build/reference/dmap_sky130.v
 	tests/port/run.sh
+
+# grid electromigration: the supply currents of the sign-off IR run against the kit's DC limits
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+IR_DIR := build/signoff/dmap/ir
+em-check:
+	@mkdir -p $(BUILD)/reports
+	ODB=$(BUILD)/6_final.odb OUT=$(BUILD)/reports/em_geometry.tsv \
+		openroad -exit -no_init -log $(BUILD)/logs/em_geometry.log scripts/em_geometry.tcl
+	scripts/check_em.py --lef $(TECH_LEF) --geometry $(BUILD)/reports/em_geometry.tsv \
+		VDD=$(IR_DIR)/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv | tee $(BUILD)/reports/em_check.rpt
 
 .PHONY: all
 all: final
