@@ -92,8 +92,10 @@ def region(name):
 metal = region("TopMetal2.drawing")
 half = round(wide / 2 / dbu)
 wide_parts = (metal - region("IND.drawing")).sized(-half).sized(half)
+# Each wide part lies on its own metal, whose edges shield every neighbour from it, so the
+# check runs unshielded.
 pairs = metal.separation_check(wide_parts, round(space / dbu), False, db.Metrics.Euclidian, None,
-                               round((run_length + 0.001) / dbu), None)
+                               round((run_length + 0.001) / dbu), None, False)
 violations = pairs.count()
 
 print(f"topmetal2: {gds}, top cell {top.name}, dbu {dbu}")
