@@ -13,8 +13,7 @@ an export of the checkout (``git archive HEAD``) in which the planted file
 replaced the original. The scan shift script writes its netlist into
 ``build/scan`` of the checkout it runs from, so it ran from a clean export
 too, to keep the planted netlist out of the checkout's build folder. No run
-used more than two threads. The IHP against sky130 comparison and the
-electromigration check are not part of this record.
+used more than two threads.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +59,17 @@ electromigration check are not part of this record.
        checkout for the chain report
      - ``chain 3: 699 flops, 256 bits compared, 128 mismatches, the first on bit 3 shifted in``,
        then ``scan-shift: FAIL (SCAN FAIL: 1 of 8 chains do not reproduce scan_in after their length)``
+   * - grid electromigration
+     - copy of the route-3 sign-off run's ``ir/VDD.current.csv`` with every
+       current ten times larger
+     - ``scripts/check_em.py --lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef --geometry $PLANTED/em/geometry.tsv VDD=$PLANTED/em/VDD.current.csv VSS=build/signoff/dmap/ir/VSS.current.csv``
+     - ``EM FAIL: worst ratio 1.6681 of the DC limit (VDD (2541.38, 1262.52) to (2541.45, 1263.19), 0.2669 mA on 0.16 um)``
+   * - grid electromigration
+     - copy of the kit's technology LEF without the DC current limit of
+       TopVia1
+     - the same, with ``--lef $PLANTED/em/tech_no_topvia1.lef`` and the
+       sign-off run's own current files
+     - ``EM FAIL: build/signoff/dmap/ir/VDD.current.csv: TopVia1 has no DC current limit``
    * - kit comparison
      - copy of ``rtl/`` and ``design.json`` with an ``sg13g2_buf_1``
        instance added to ``rtl/dmap_sync.sv``
@@ -101,11 +111,14 @@ which is correct against the specification's bound of 14. Two stages there
 gave ``latency: FAIL (LATENCY FAIL: read-to-LLR latency 15 cycles, limit
 14)``, so the bench's own limit has been seen to fail as well.
 
-The TM2.bR half of the TopMetal2 check did not fail. A copy with two 10 um
-straps 3 um apart over 200 um still printed ``0 spaced below 5.0 um over a
-run of more than 50.0 um`` and failed on the shape count alone. The same
-``separation_check`` call on those two straps reported the pair only with
-shielding turned off. Each wide part lies exactly on the metal that it is
-measured against, which is the likely reason. The block has no TopMetal2
-shape, so the shape count still holds it, but the spacing measurement cannot
-yet fail and is left as it is in this record.
+The TM2.bR half of the TopMetal2 check did not fail at first. A copy with two
+10 um straps 3 um apart over 200 um printed ``0 spaced below 5.0 um over a
+run of more than 50.0 um`` and failed on the shape count alone. Each wide part
+lies exactly on the metal that it is measured against, and those edges
+shielded the neighbour, so the measurement could never fail. The check now
+runs unshielded. On the same copy it prints::
+
+    TM2.bR at (1710.00, 1000.00) to (1713.00, 1200.00), 3.000 um
+    topmetal2: FAIL (2 shapes on TopMetal2, 2 TM2.bR violations)
+
+and the copy with a single strap still reads ``0 TM2.bR violations``.
