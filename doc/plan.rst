@@ -245,15 +245,22 @@ Floorplan
 
 The seven macros take 3.21 mm2. The outline is a 1.6:1 rectangle at 52%
 utilization of cells and macros, fixed at RTL freeze from the measured cell
-area. The floorplan stage computes it from the netlist after the scan swap,
-counting one tie cell for each tie load, since every flop without a reset
-ties its reset pin. RTL freeze is declared with the RTL of run route-3,
-whose netlist has 0.766 mm2 of cells. That gives a core of
+area. RTL freeze is declared with the RTL of run route-3, whose netlist after
+the scan swap had 0.766 mm2 of cells, counting one tie cell for each tie
+load as the floorplan stage then placed them. The die height ``H`` follows
+from
+
+    (1.6 H - 2 mx) (H - 2 my) = (0.766 + 3.214) mm2 / 0.52
+
+with core margins ``mx`` of 21 sites (10.08 um) and ``my`` of three rows
+(11.34 um), rounded to whole sites and rows. That gives a core of
 3,507.36 x 2,181.06 um and a die of 3,527.52 x 2,203.74 um, which is the
-block's outline from now on. The floorplan stage still derives it from the
-netlist, so a later RTL change that moves it must come with a reason from
-a report, a review or a failing test, and the outline must then be set
-again on purpose.
+block's outline from now on. The floorplan stage takes these sizes as fixed
+inputs and stops when the cells no longer fit the rows at the global
+placement's target density of 0.5. With shared tie cells the cells now fill
+less of the core than at freeze, and the outline is kept. A later RTL change
+that needs another outline must come with a reason from a report or a
+failing test, and the outline must then be set again on purpose.
 
 The macros stand in two rows against the north and south core edges, with
 their pin edges facing a central logic band. The window memories are at
