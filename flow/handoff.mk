@@ -1,0 +1,54 @@
+# Hand-off views for the chip's top level, from the final database and the view stage
+# Included after flow/pnr.mk, whose stages these rules read.
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_FILES := dmap.odb dmap.gds dmap.lef dmap.v dmap_pg.v dmap_edec_pins.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),dmap_$(corner).lib dmap_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),dmap_$(mode).sdc)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/dmap_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/dmap_$(corner).spef)
+
+.PHONY: handoff integration-tables
+
+# fails on any file missing or empty
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+# database, layout and abstract as the final stage wrote them
+$(HANDOFF_DIR)/dmap.odb: $(BUILD)/6_final.odb FORCE
+	$(STAGE) handoff_odb $@ $< -- cp $< $@
+
+$(HANDOFF_DIR)/dmap.gds: $(BUILD)/6_final.gds FORCE
+	$(STAGE) handoff_gds $@ $< -- cp $< $@
+
+$(HANDOFF_DIR)/dmap.lef: $(BUILD)/6_final.odb FORCE
+	$(STAGE) handoff_lef $@ $(BUILD)/views/dmap.lef -- cp $(BUILD)/views/dmap.lef $@
+
+# Liberty and SPEF of a corner, which the view stage writes in a session of that corner alone
+$(HANDOFF_DIR)/dmap_%.lib: $(BUILD)/views/dmap_%.lib FORCE
+	$(STAGE) handoff_lib_$* $@ $< -- cp $< $@
+
+$(HANDOFF_DIR)/dmap_%.spef: $(BUILD)/views/dmap_%.lib FORCE
+	$(STAGE) handoff_spef_$* $@ $(BUILD)/views/dmap_$*.spef -- cp $(BUILD)/views/dmap_$*.spef $@
+
+# netlists with and without supply pins, and the enhanced link's pin order
+$(HANDOFF_DIR)/dmap.v $(HANDOFF_DIR)/dmap_pg.v $(HANDOFF_DIR)/dmap_edec_pins.txt &: $(BUILD)/6_final.odb FORCE
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(STAGE) handoff_netlist $(HANDOFF_DIR)/dmap_pg.v flow/handoff_netlist.tcl $(SESSION) $(BUILD)/6_final.odb \
+		$(BUILD)/reports/edec_pin_order.txt -- \
+		env HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -log $(HANDOFF_DIR)/logs/handoff_netlist.log flow/handoff_netlist.tcl
+
+# constraints of one mode, read with every corner's parasitics
+$(HANDOFF_DIR)/dmap_%.sdc: $(BUILD)/6_final.odb $(HANDOFF_LIBS) FORCE
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(STAGE) handoff_sdc_$* $@ flow/handoff_sdc.tcl $(SESSION) $(BUILD)/6_final.odb $(HANDOFF_SPEFS) $(CONSTRAINTS) -- \
+		env MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -log $(HANDOFF_DIR)/logs/handoff_sdc_$*.log flow/handoff_sdc.tcl
+
+# Pin, supply and scan tables of doc/integration.rst, from the floorplan and scan reports and the
+# hand-off abstract. HANDOFF_RUN names the run that the tables then cite.
+integration-tables: $(HANDOFF_DIR)/dmap.lef
+	@test -n "$(HANDOFF_RUN)" || { echo "integration-tables: set HANDOFF_RUN, e.g. HANDOFF_RUN=route-3" >&2; exit 2; }
+	python3 scripts/integration_tables.py --run $(HANDOFF_RUN) --lef $(HANDOFF_DIR)/dmap.lef \
+		--pin-order $(BUILD)/reports/edec_pin_order.txt --chains $(BUILD)/reports/scan_chains.txt doc/integration.rst
