@@ -14,6 +14,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 include flow/synth.mk
 include flow/pnr.mk
+include flow/handoff.mk
 
 # own checks of the targets that signoff does not measure
 .PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare em-check
@@ -92,4 +93,4 @@ ci: model-check kit-diff latency function four-state place check-floorplan scan-
 
 .PHONY: clean
 clean:
-	rm -rf build/dmap build/reference build/stamps build/signoff
+	rm -rf build/dmap build/reference build/stamps build/signoff build/handoff
