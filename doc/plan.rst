@@ -288,3 +288,94 @@ Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
 Metal5 stripes that also cross every macro's Metal4 supply pins, and
 vertical TopMetal1 stripes that carry the block's supply pins. TopMetal2 is
 left to the chip. The static IR drop must stay within 3% on each rail.
+
+Kit-dependent settings
+----------------------
+
+Between the kits the RTL differs only in the memory and clock-gate wrappers
+(``rtl/ihp`` and ``rtl/sky130``), which instantiate the kit's SRAM macros
+and clock-gate cell. Everything else that depends on the kit is set up by
+script. flow/kit.tcl finds the views under the kit's root
+(``$PDK_ROOT/ihp-sg13g2``, ``$PDK_ROOT/sky130A``) and in the ORFS platform
+folder, whose ``config.mk`` it evaluates with make, and the layout stages
+query sizes, layers and pins from the LEF and Liberty that they read. The few
+names that cannot be looked up stand in flow/kit_ihp.tcl and
+flow/kit_sky130.tcl, each with its reason. The sky130 kit is only
+synthesized, so its file holds no more than the reference needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - IHP SG13G2
+     - sky130
+     - how it is found
+   * - memory and clock-gate mapping
+     - RM_IHPSG13_1P macros and ``sg13g2_slgcp_1`` in ``rtl/ihp``
+     - 512 x 32 tiles and ``sky130_fd_sc_hd__sdlclkp_1`` in ``rtl/sky130``
+     - IHP: a macro is a name in the RTL, netlist or DEF that has a LEF in
+       the PDK's SRAM library. sky130: the tiles that the kit folder models,
+       with their view in the PDK's SRAM library
+   * - cell Liberty for synthesis
+     - PDK ``sg13g2_stdcell``, slow view
+     - PDK ``sky130_fd_sc_hd``, ``ss_100C_1v60``
+     - IHP: the PDK's copy of the platform's ``SLOW_LIB_FILES``. sky130:
+       typed, because its platform has the typical view only
+   * - Liberty of the layout corners
+     - ``SLOW_LIB_FILES``, ``LIB_FILES``, ``FAST_LIB_FILES``, and the PDK's
+       SRAM views
+     - not laid out
+     - ``config.mk``, and the SRAM view at the cell view's ``nom_voltage``
+   * - dont-use list, tie cells, buffer, ABC driver and load
+     - platform ``config.mk``
+     - platform ``config.mk``
+     - ``DONT_USE_CELLS``, ``TIEHI_CELL_AND_PORT``, ``TIELO_CELL_AND_PORT``,
+       ``MIN_BUF_CELL_AND_PORTS``, ``ABC_DRIVER_CELL``, ``ABC_LOAD_IN_FF``
+   * - LEF, GDS and KLayout technology
+     - ``TECH_LEF``, ``SC_LEF``, ``GDS_FILES``, ``KLAYOUT_TECH_FILE``, and
+       the macros' LEF and GDS in the platform folder
+     - not laid out
+     - ``config.mk``, and the layer map and colours that the technology
+       file names
+   * - site, row and manufacturing grid
+     - ``CoreSite``, 0.48 x 3.78 um, grid 0.005 um
+     - not laid out
+     - ``PLACE_SITE``, sizes from the LEF
+   * - tracks and signal layers
+     - 0.48 um in x and 0.42 um in y up to Metal5, the LEF's tracks above,
+       signals on Metal2 to Metal5
+     - not laid out
+     - LEF pitch and offset by direction, ``MIN_ROUTING_LAYER`` and
+       ``MAX_ROUTING_LAYER``
+   * - port pins
+     - Metal3 west and east, Metal4 north, eight tracks apart
+     - not laid out
+     - layers typed, pitch from the LEF
+   * - power grid
+     - Metal1 rails 0.44 um wide, Metal5 straps over the SRAMs' Metal4
+       pins, TopMetal1 straps and supply pins
+     - not laid out
+     - rails and SRAM pins from the LEF's supply pins, SRAM straps one
+       layer up, TopMetal1 typed
+   * - supply pins
+     - ``VDD`` and ``VSS``, and ``VDD!``, ``VDDARRAY!`` and ``VSS!`` on the
+       SRAMs
+     - not laid out
+     - LEF pins of use POWER and GROUND
+   * - scan flops, SRAM clock pin, tie cell fanout
+     - ``SCE``, ``A_CLK``, eight loads
+     - not laid out
+     - Liberty test cells, clock pins and ``default_max_fanout``
+   * - clock wire RC and extraction
+     - Metal5's layer RC, and the platform's ``RCX_RULES`` with the
+       capacitance scaled by 1.12 (slow) and 0.88 (fast)
+     - not laid out
+     - layer and scale typed, from a routed trial and the kit's other rule
+       sets
+
+The latency at every wrapper port is the same in both kits: the read data of
+both memory wrappers and the gated clock follow their inputs by one clock
+edge, and the read-to-LLR latency is 13 cycles on both links in both passes,
+with the IHP wrappers and with the sky130 ones. ``make latency`` builds its
+two benches with each wrapper set and fails when any of these figures
+differs between the kits.

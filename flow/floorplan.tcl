@@ -4,41 +4,75 @@ set start [clock seconds]
 
 # views and netlist
 set netlist $build_dir/1_synth.v
-set handle [open $netlist]
-set macro_masters [lsort -unique [regexp -all -inline {RM_IHPSG13_\w+} [read $handle]]]
-close $handle
+set macro_masters [lsort [macros_named_in $netlist]]
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef [platform_setting TECH_LEF]
+read_lef [platform_setting SC_LEF]
 foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_liberty [platform_liberty slow]
+read_liberty $cell_liberty
 foreach master $macro_masters {
-  read_liberty $sram_views/${master}_slow_1p08V_125C.lib
+  read_liberty [macro_liberty $master $cell_liberty]
 }
 read_verilog $netlist
 link_design dmap
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+set grid [expr {double([$tech getManufacturingGrid]) / $dbu}]
 
 # scan flops
 # The swap runs before the grid exists, because scan_replace crashes on IHP
 # once the grid is built. Chains are stitched after global placement.
 scan_replace
+
+# A flop is a cell with a register clock pin, and its scan enable is the pin that the
+# Liberty's test cell marks as such. Flops without a test cell have no scan twin.
+set scan_enable_pins {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  if {[[[ord::get_db] findMaster $master] isBlock]} {
+    continue
+  }
+  set cell [lindex [get_lib_cells */$master] 0]
+  set clocked 0
+  foreach pin [get_lib_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    continue
+  }
+  dict set scan_enable_pins $master ""
+  set test_cell [$cell test_cell]
+  if {$test_cell eq "NULL"} {
+    continue
+  }
+  set ports [$test_cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port scan_signal_type] eq "enable"} {
+      dict set scan_enable_pins $master [$port name]
+    }
+  }
+  $ports finish
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set plain_flops {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $scan_enable_pins $master]} {
     continue
   }
-  set enable [$inst findITerm SCE]
-  if {$enable eq "NULL"} {
+  set pin [dict get $scan_enable_pins $master]
+  if {$pin eq ""} {
     lappend plain_flops [$inst getName]
-  } elseif {[$enable getNet] eq "NULL"} {
-    $enable connect $scan_enable
+  } elseif {[[$inst findITerm $pin] getNet] eq "NULL"} {
+    [$inst findITerm $pin] connect $scan_enable
   }
 }
 if {[llength $plain_flops] > 0} {
@@ -51,8 +85,14 @@ if {[llength $plain_flops] > 0} {
 # whole sites and whole rows.
 set core_width 3507.36
 set core_height 2181.06
-set site_width 0.48
-set row_height 3.78
+set site_name [platform_setting PLACE_SITE]
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site_name] ne "NULL"} {
+    set site [$lib findSite $site_name]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -60,6 +100,10 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 
 # cell and macro area of the netlist; tie loads share tie cells after placement
 # (flow/tie_share.tcl), at most tie_max_loads loads a cell
+set tie_cells {}
+foreach setting {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lappend tie_cells [lindex [platform_setting $setting] 0]
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -70,7 +114,7 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
-  if {[string match sg13g2_tie* [$master getName]]} {
+  if {[$master getName] in $tie_cells} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
@@ -81,7 +125,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-initialize_floorplan -site CoreSite \
+initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
@@ -90,14 +134,37 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, d
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # tracks
-# The platform's tracks miss the cells' pin grid, so every layer up to Metal5
-# gets 0.48 um in x and 0.42 um in y.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+# The platform's tracks miss the cells' pin grid. Every layer up to the top signal
+# layer gets the LEF pitch and offset of the vertical layers in x and of the
+# horizontal layers in y (0.48 um and 0.42 um on IHP), and the layers above keep
+# their own.
+set signal_layers [platform_setting MIN_ROUTING_LAYER]-[platform_setting MAX_ROUTING_LAYER]
+set top_signal_level [[$tech findLayer [platform_setting MAX_ROUTING_LAYER]] getRoutingLevel]
+set track_grid {}
+for {set level 1} {$level <= $top_signal_level} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  set axis [expr {[$layer getDirection] eq "VERTICAL" ? "x" : "y"}]
+  set pitch [expr {double([$layer getPitch]) / $dbu}]
+  set offset [expr {double([$layer getOffset]) / $dbu}]
+  if {[dict exists $track_grid $axis] && [dict get $track_grid $axis] ne [list $pitch $offset]} {
+    error "floorplan: [$layer getName] has pitch $pitch and offset $offset, unlike the other layers in $axis"
+  }
+  dict set track_grid $axis [list $pitch $offset]
 }
-make_tracks TopMetal1
-make_tracks TopMetal2
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+lassign [dict get $track_grid x] x_pitch x_offset
+lassign [dict get $track_grid y] y_pitch y_offset
+if {$x_pitch != $site_width} {
+  error "floorplan: the vertical tracks ($x_pitch um) are not the site width ($site_width um)"
+}
+for {set level 1} {$level <= [$tech getRoutingLayerCount]} {incr level} {
+  set layer [[$tech findRoutingLayer $level] getName]
+  if {$level <= $top_signal_level} {
+    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+  } else {
+    make_tracks $layer
+  }
+}
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # macro rows
 # North row west to east: window 0 (low, high), the core link gap, enhanced
@@ -199,7 +266,7 @@ foreach row {north south} {
   }
   foreach {inst x} $slots {
     lassign [macro_size $inst] width height
-    set x [expr {round($x / 0.005) * 0.005}]
+    set x [expr {round($x / $grid) * $grid}]
     if {$row eq "north"} {
       set y [expr {$core_top - $height}]
     } else {
@@ -311,16 +378,17 @@ proc ports_matching {block patterns} {
 }
 
 proc place_edge_pins {block names edge layer_name center} {
-  set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+  set tech [[$block getDataBase] getTech]
+  set layer [$tech findLayer $layer_name]
   set dbu [$block getDbUnitsPerMicron]
+  set grid [expr {double([$tech getManufacturingGrid]) / $dbu}]
   set width [expr {double([$layer getWidth]) / $dbu}]
-  set length [expr {ceil([$layer getArea] / $width / 0.005) * 0.005}]
+  set length [expr {ceil([$layer getArea] / $width / $grid) * $grid}]
   set die [$block getDieArea]
+  set pitch [expr {8 * (double([$layer getPitch]) / $dbu)}]
   if {$edge in {west east}} {
-    set pitch [expr {8 * 0.42}]
     set size [list $length $width]
   } else {
-    set pitch [expr {8 * 0.48}]
     set size [list $width $length]
   }
   set first [expr {$center - ([llength $names] - 1) * $pitch / 2.0}]
@@ -342,9 +410,9 @@ set west_pins [ports_matching $block {cell_* core_clk cell_clk core_rst_n cell_r
 set north_pins [ports_matching $block {cdec_*}]
 set east_pins [ports_matching $block {edec_*}]
 set band_center [expr {($band_bottom + $band_top) / 2.0}]
-place_edge_pins $block $west_pins west Metal3 $band_center
-place_edge_pins $block $north_pins north Metal4 [expr {($gap_left + $gap_right) / 2.0}]
-place_edge_pins $block $east_pins east Metal3 $band_center
+place_edge_pins $block $west_pins west $kit(pin_layer,horizontal) $band_center
+place_edge_pins $block $north_pins north $kit(pin_layer,vertical) [expr {($gap_left + $gap_right) / 2.0}]
+place_edge_pins $block $east_pins east $kit(pin_layer,horizontal) $band_center
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -357,7 +425,8 @@ if {[llength $unplaced] > 0} {
 }
 
 # tie cells beside their loads
-foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+foreach setting {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign [platform_setting $setting] cell port
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 5 $library/$cell/$port
 }

@@ -7,17 +7,8 @@ set out_dir [expr {[info exists ::env(REFERENCE_DIR)] ? $::env(REFERENCE_DIR) : 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 file mkdir $out_dir/reports
 
-# platform settings, read from the platform's own makefile
-set handle [open $::env(FLOW_HOME)/platforms/sky130hd/config.mk]
-set platform_text [string map [list "\\\n" " "] [read $handle]]
-close $handle
-
-proc platform_setting {name} {
-    if {![regexp -line "^export\\s+$name\\s*\\+?\\??=\\s*(.*)\$" $::platform_text -> value]} {
-        error "$name not found in the platform's config.mk"
-    }
-    return [string trim $value]
-}
+source [file join [file dirname [info script]] kit.tcl]
+load_kit sky130
 
 set dont_use {}
 foreach cell [platform_setting DONT_USE_CELLS] {
@@ -27,17 +18,16 @@ foreach cell [platform_setting DONT_USE_CELLS] {
 # the design's file list with the IHP wrappers replaced by the sky130 ones
 if {[file exists design.json]} {
     set handle [open design.json]
-    set common_files [lsearch -all -inline -not -glob [dict get [json::json2dict [read $handle]] files] rtl/ihp/*]
+    set common_files [lsearch -all -inline -not -glob [dict get [json::json2dict [read $handle]] files] rtl/*/*]
     close $handle
 } else {
     set common_files [lsort [glob rtl/*.sv]]
 }
-set kit_files [lsort [glob rtl/sky130/*.sv]]
+set kit_files [lsort [glob $kit(rtl)/*.sv]]
 
-# Modules in rtl/sky130 without the dmap_ prefix model the kit's SRAM tiles. They
+# Modules in the kit folder without the dmap_ prefix model the kit's SRAM tiles. They
 # stay black boxes here, with the area of the kit's own view.
-set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib [kit_liberty slow]
 set tiles {}
 set tile_libs {}
 foreach file $kit_files {
@@ -45,7 +35,7 @@ foreach file $kit_files {
     foreach {match name} [regexp -all -inline -line {^\s*module\s+(\w+)} [read $handle]] {
         if {![string match dmap_* $name]} {
             lappend tiles $name
-            lappend tile_libs [lindex [lsort [glob $kit/sky130_sram_macros/lib/${name}_*.lib]] 0]
+            lappend tile_libs [lindex [lsort [glob $kit(macros)/lib/${name}_*.lib]] 0]
         }
     }
     close $handle
@@ -103,5 +93,5 @@ foreach lib $tile_libs {
 }
 tee -q -o $out_dir/reports/synth_stat.json stat -json -hierarchy -top $top {*}$lib_args
 source flow/cell_summary.tcl
-write_cell_summary $out_dir/reports/synth_stat.json $tiles sky130_fd_sc_hd_ $out_dir/reports/synth_stat.txt
+write_cell_summary $out_dir/reports/synth_stat.json $tiles $kit(cell_prefix) $out_dir/reports/synth_stat.txt
 tee -q -a $out_dir/reports/synth_stat.txt stat -top $top {*}$lib_args

@@ -2,18 +2,20 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dmap"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/dmap.sdc"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 file mkdir $build_dir/reports
 set_thread_count $threads
 set stage_start [clock seconds]
 
+source [file join [file dirname [info script]] kit.tcl]
+load_kit ihp
+set platform $kit(platform)
+
 # Global placement's target density: the floorplan checks that the cells fit the rows at it.
 set placement_density 0.5
 
-# Shared tie cells (flow/tie_share.tcl): at most eight loads, the library's fanout limit,
+# Shared tie cells (flow/tie_share.tcl): at most the library's fanout limit in loads,
 # inside one tile of 40 um.
-set tie_max_loads 8
+set tie_max_loads [expr {int([liberty_attribute [platform_liberty slow] default_max_fanout])}]
 set tie_tile_um 40.0
 
 # wall time and peak memory of the session
@@ -33,11 +35,6 @@ proc report_run {stage} {
 # find each library cell's master. The SRAM Liberty comes from the PDK, because the
 # platform's copy gives the read data's max_capacitance in farads, which repair would chase.
 proc load_design {odb {corners {slow fast}}} {
-    set views {
-        slow {slow_1p08V_125C slow_1p08V_125C}
-        typ {typ_1p20V_25C typ_1p20V_25C}
-        fast {fast_1p32V_m40C fast_1p32V_m55C}
-    }
     set scratch [odb::dbDatabase_create]
     odb::read_db $scratch $odb
     set macros {}
@@ -52,26 +49,18 @@ proc load_design {odb {corners {slow fast}}} {
 
     define_corners {*}$corners
     foreach corner $corners {
-        lassign [dict get $views $corner] cell_view macro_view
-        read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_$cell_view.lib
+        set cell_liberty [platform_liberty $corner]
+        read_liberty -corner $corner $cell_liberty
         foreach master $macros {
-            read_liberty -corner $corner $::sram_views/${master}_$macro_view.lib
+            read_liberty -corner $corner [macro_liberty $master $cell_liberty]
         }
     }
     read_db $odb
     source $::platform/setRC.tcl
-
-    # The platform's clock wire RC put the mean register latency of a routed trial 0.77 ns
-    # above its extracted value at the slow corner, and Metal5's layer RC came within 10 ps.
-    # The tree is built and balanced with the closer value.
-    set_wire_rc -clock -layer Metal5
+    set_wire_rc -clock -layer $::kit(clock_rc_layer)
 }
 
-# the platform's dont-use list
-set handle [open $platform/config.mk]
-set config_text [string map [list "\\\n" " "] [read $handle]]
-close $handle
-regexp -line {^export\s+DONT_USE_CELLS\s*\+?=\s*(.*)$} $config_text -> dont_use_cells
+set dont_use_cells [platform_setting DONT_USE_CELLS]
 
 # The SDC picks its mode from MODE, flow unless another is named, and its port budgets
 # from the tree once it is built.
@@ -135,6 +124,18 @@ proc port_registers {} {
     return $found
 }
 
+# A macro's clock pins, from its Liberty. The wrappers tie the SRAMs' BIST clock, so only
+# the functional clock has an arrival.
+proc macro_clock_pins {master} {
+    set pins {}
+    foreach pin [get_lib_pins -of_objects [get_lib_cells */[$master getName]]] {
+        if {[get_property $pin is_clock]} {
+            lappend pins [get_name $pin]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 # register latency against the mean, port registers apart, and the SRAM clock lead
 proc report_clocks {file} {
     set handle [open $file w]
@@ -175,10 +176,12 @@ proc report_clocks {file} {
             }
             foreach inst [[ord::get_db_block] getInsts] {
                 if {![[$inst getMaster] isBlock]} continue
-                set latency [pin_latency [$inst getName]/A_CLK $name $corner]
-                if {$latency eq ""} continue
-                puts $handle [format "%-5s %-9s %-28s latency %.3f  lead over the mean %.3f ns" \
-                    $corner $name [$inst getName] $latency [expr {$mean - $latency}]]
+                foreach pin [macro_clock_pins [$inst getMaster]] {
+                    set latency [pin_latency [$inst getName]/$pin $name $corner]
+                    if {$latency eq ""} continue
+                    puts $handle [format "%-5s %-9s %-28s latency %.3f  lead over the mean %.3f ns" \
+                        $corner $name [$inst getName] $latency [expr {$mean - $latency}]]
+                }
             }
         }
     }
@@ -190,7 +193,7 @@ proc report_clocks {file} {
 # kit's other rule sets. Extraction drops the router's patches, so the database must be
 # written before this runs.
 proc extract_corners {prefix {corners {slow fast}}} {
-    set handle [open $::platform/lef/sg13g2_tech.lef]
+    set handle [open [platform_setting TECH_LEF]]
     set layer ""
     set cut 0
     foreach line [split [read $handle] \n] {
@@ -208,7 +211,7 @@ proc extract_corners {prefix {corners {slow fast}}} {
     close $handle
 
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    extract_parasitics -ext_model_file [platform_setting RCX_RULES]
     write_spef $prefix.nominal.spef
     set handle [open $prefix.nominal.spef]
     set text [read $handle]
@@ -220,7 +223,7 @@ proc extract_corners {prefix {corners {slow fast}}} {
     if {[regexp -line {^\*\d+ \S*[^\\\s]/} $header]} {
         regsub {\*DIVIDER /} $text {*DIVIDER |} text
     }
-    set scale {slow 1.12 typ 1.0 fast 0.88}
+    set scale $::kit(capacitance_scale)
     set files {}
     foreach corner $corners {
         set handle [open ${prefix}_$corner.spef w]

@@ -2,11 +2,27 @@
 # run: klayout -zz -r flow/stream.py -rd build_dir=build/dmap
 import os
 import re
+import subprocess
 import sys
 
 import pya
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+
+def kit_settings(*commands):
+    """The result of each Tcl command on the IHP kit settings (flow/kit.tcl)."""
+    try:
+        run = subprocess.run(["tclsh", "flow/kit.tcl", "ihp", *commands], capture_output=True, text=True, check=False)
+    except FileNotFoundError:
+        sys.exit("stream: tclsh not found")
+    lines = run.stdout.splitlines()
+    if run.returncode != 0 or len(lines) != len(commands):
+        sys.exit(f"stream: the kit settings could not be read\n{run.stdout}{run.stderr}")
+    return lines
+
+
+platform, tech_lef, cell_lef, cell_gds, technology_path, allowed, kit_macros = kit_settings(
+    "set kit(platform)", "platform_setting TECH_LEF", "platform_setting SC_LEF", "platform_setting GDS_FILES",
+    "platform_setting KLAYOUT_TECH_FILE", "platform_setting GDS_ALLOW_EMPTY", "kit_macros")
 build = os.path.realpath(build_dir)  # noqa: F821 (from -rd)
 design = "dmap"
 def_file = os.path.join(build, "6_final.def")
@@ -14,22 +30,25 @@ gds_file = os.path.join(build, "6_final.gds")
 picture = os.path.join(build, "reports", "final.png")
 
 with open(def_file) as handle:
-    macros = sorted(set(re.findall(r"^\s*-\s+\S+\s+(RM_IHPSG13_\w+)", handle.read(), re.M)))
+    masters = set(re.findall(r"^\s*-\s+\S+\s+(\w+)", handle.read(), re.M))
+macros = sorted(masters & set(kit_macros.split()))
 
 # Run-time technology. KLayout finds the LEF files relative to the DEF's folder, and a GDS
 # streamed with a LEF missing loses its vias with only a warning, so every path is checked.
-lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
-lef_files += [os.path.join(platform, "lef", name + ".lef") for name in macros]
-gds_files = [os.path.join(platform, "gds", "sg13g2_stdcell.gds")]
-gds_files += [os.path.join(platform, "gds", name + ".gds") for name in macros]
-for path in lef_files + gds_files:
+lef_files = [tech_lef, cell_lef] + [os.path.join(platform, "lef", name + ".lef") for name in macros]
+gds_files = cell_gds.split() + [os.path.join(platform, "gds", name + ".gds") for name in macros]
+for path in lef_files + gds_files + [technology_path]:
     if not os.path.isfile(path):
         sys.exit(f"stream: missing {path}")
-with open(os.path.join(platform, "sg13g2.lyt")) as handle:
+with open(technology_path) as handle:
     technology = handle.read()
+technology_folder = os.path.dirname(technology_path)
+map_file = os.path.join(technology_folder, re.search(r"<map-file>(.*?)</map-file>", technology).group(1))
+properties_file = os.path.join(technology_folder,
+                               re.search(r"<layer-properties_file>(.*?)</layer-properties_file>", technology).group(1))
 relative = "".join(f"<lef-files>{os.path.relpath(os.path.realpath(path), build)}</lef-files>" for path in lef_files)
 technology = re.sub(r"<lef-files>.*?</lef-files>", relative, technology)
-technology = re.sub(r"<map-file>.*?</map-file>", f"<map-file>{os.path.join(platform, 'sg13g2.map')}</map-file>", technology)
+technology = re.sub(r"<map-file>.*?</map-file>", f"<map-file>{map_file}</map-file>", technology)
 technology_file = os.path.join(build, "klayout.lyt")
 with open(technology_file, "w") as handle:
     handle.write(technology)
@@ -52,9 +71,7 @@ merged.dbu = layout.dbu
 top = merged.create_cell(design)
 top.copy_tree(layout.cell(design))
 
-# The SRAM layouts hold a few placeholder cells that are empty on purpose.
-with open(os.path.join(platform, "config.mk")) as handle:
-    allowed = re.search(r"^export GDS_ALLOW_EMPTY\s*\??=\s*(.*)$", handle.read(), re.M).group(1).strip()
+# The SRAM layouts hold a few placeholder cells that are empty on purpose (GDS_ALLOW_EMPTY).
 errors = 0
 for cell in merged.each_cell():
     if cell.is_empty() and not re.match(allowed, cell.name):
@@ -70,7 +87,7 @@ merged.write(gds_file)
 # picture, 800 pixels wide
 view = pya.LayoutView()
 view.load_layout(gds_file, False)
-view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
+view.load_layer_props(properties_file)
 view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 view.set_config("background-color", "#ffffff")

@@ -7,18 +7,8 @@ set out_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/d
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 file mkdir $out_dir/reports
 
-# platform settings, read from the platform's own makefile
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set handle [open $platform/config.mk]
-set platform_text [string map [list "\\\n" " "] [read $handle]]
-close $handle
-
-proc platform_setting {name} {
-    if {![regexp -line "^export\\s+$name\\s*\\+?\\??=\\s*(.*)\$" $::platform_text -> value]} {
-        error "$name not found in the platform's config.mk"
-    }
-    return [string trim $value]
-}
+source [file join [file dirname [info script]] kit.tcl]
+load_kit ihp
 
 set dont_use {}
 foreach cell [platform_setting DONT_USE_CELLS] {
@@ -32,26 +22,13 @@ if {[file exists design.json]} {
     close $handle
     set rtl_files [dict get $design files]
 } else {
-    set rtl_files [concat [lsort [glob rtl/*.sv]] [lsort [glob rtl/ihp/*.sv]]]
+    set rtl_files [concat [lsort [glob rtl/*.sv]] [lsort [glob $kit(rtl)/*.sv]]]
 }
 
-# kit views: standard cells, and the SRAM macros that the wrappers instantiate
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set macros {}
-foreach file $rtl_files {
-    set handle [open $file]
-    foreach name [regexp -all -inline {RM_IHPSG13_\w+} [read $handle]] {
-        if {$name ni $macros} {
-            lappend macros $name
-        }
-    }
-    close $handle
-}
-set macro_libs {}
-foreach name $macros {
-    lappend macro_libs $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
-}
+# kit views at the slow corner: standard cells, and the SRAM macros that the wrappers instantiate
+set cell_lib [kit_liberty slow]
+set macros [macros_named_in {*}$rtl_files]
+set macro_libs [lmap name $macros {macro_liberty $name $cell_lib}]
 
 read_liberty -lib -overwrite $cell_lib
 foreach lib $macro_libs {
@@ -120,5 +97,5 @@ foreach lib $macro_libs {
 tee -q -o $out_dir/reports/synth_check.txt check
 tee -q -o $out_dir/reports/synth_stat.json stat -json -hierarchy -top $top {*}$lib_args
 source flow/cell_summary.tcl
-write_cell_summary $out_dir/reports/synth_stat.json $macros sg13g2 $out_dir/reports/synth_stat.txt
+write_cell_summary $out_dir/reports/synth_stat.json $macros $kit(cell_prefix) $out_dir/reports/synth_stat.txt
 tee -q -a $out_dir/reports/synth_stat.txt stat -top $top {*}$lib_args

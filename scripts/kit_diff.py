@@ -10,7 +10,6 @@ import sys
 import tempfile
 
 KITS = ("ihp", "sky130")
-KIT_CELL = re.compile(r"\b(sg13g2_\w+|RM_IHPSG13_\w+|sky130_\w+)\b")
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 
 
@@ -19,17 +18,26 @@ def fail_to_run(message):
     sys.exit(2)
 
 
-def kit_libraries(kit):
-    """Liberty views that declare the kit cells the wrappers instantiate."""
-    pdk = os.environ.get("PDK_ROOT")
-    if not pdk:
-        fail_to_run("PDK_ROOT is not set")
-    if kit == "ihp":
-        root = f"{pdk}/ihp-sg13g2/libs.ref"
-        found = [f"{root}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
-        found += sorted(glob.glob(f"{root}/sg13g2_sram/lib/RM_IHPSG13_*_typ_1p20V_25C.lib"))
-    else:
-        found = [f"{pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"]
+def kit_settings(kit, *commands):
+    """The result of each Tcl command on a kit's settings (flow/kit.tcl)."""
+    try:
+        run = subprocess.run(["tclsh", "flow/kit.tcl", kit, *commands], capture_output=True, text=True, check=False)
+    except FileNotFoundError:
+        fail_to_run("tclsh not found")
+    lines = run.stdout.splitlines()
+    if run.returncode != 0 or len(lines) != len(commands):
+        print(run.stdout + run.stderr)
+        fail_to_run(f"the {kit} kit settings could not be read")
+    return lines
+
+
+def kit_libraries(kit, files):
+    """Liberty views at the typical corner that declare the kit cells and macros the wrappers instantiate."""
+    defined = set().union(*modules_by_file(files).values())
+    macros = kit_settings(kit, "macros_named_in " + " ".join(files))[0].split()
+    commands = ["kit_liberty typ"]
+    commands += [f"macro_liberty {name} [kit_liberty typ]" for name in macros if name not in defined]
+    found = kit_settings(kit, *commands)
     for path in found:
         if not os.path.isfile(path):
             fail_to_run(f"missing Liberty {path}")
@@ -52,7 +60,7 @@ def port_lists(kit, files):
     """Ports and parameters of every top module in the kit folder, from Yosys."""
     with tempfile.TemporaryDirectory() as scratch:
         netlist = os.path.join(scratch, "kit.json")
-        script = [f"read_liberty -lib {lib}" for lib in kit_libraries(kit)]
+        script = [f"read_liberty -lib {lib}" for lib in kit_libraries(kit, files)]
         script.append("read_slang " + " ".join(files))
         script.append(f"write_json {netlist}")
         try:
@@ -62,7 +70,7 @@ def port_lists(kit, files):
             fail_to_run("yosys not found")
         if run.returncode != 0 or not os.path.isfile(netlist):
             print(run.stdout + run.stderr)
-            fail_to_run(f"yosys could not elaborate rtl/{kit}")
+            fail_to_run(f"yosys could not elaborate {os.path.dirname(files[0])}")
         with open(netlist, encoding="utf-8") as handle:
             design = json.load(handle)
     lists = {}
@@ -84,16 +92,26 @@ def main():
     errors = []
 
     shared = sorted(glob.glob("rtl/*.sv"))
-    kit_files = {kit: sorted(glob.glob(f"rtl/{kit}/*.sv")) for kit in KITS}
+    folders = {}
+    cell_prefixes = []
+    macro_names = set()
+    for kit in KITS:
+        folder, prefix, macros = kit_settings(kit, "set kit(rtl)", "set kit(cell_prefix)", "kit_macros")
+        folders[kit] = folder
+        cell_prefixes.append(prefix)
+        macro_names.update(macros.split())
+    kit_cell = re.compile(r"\b((?:" + "|".join(map(re.escape, cell_prefixes)) + r")\w+|"
+                          + "|".join(map(re.escape, sorted(macro_names))) + r")\b")
+    kit_files = {kit: sorted(glob.glob(f"{folders[kit]}/*.sv")) for kit in KITS}
     for kit in KITS:
         if not kit_files[kit]:
-            fail_to_run(f"rtl/{kit} holds no .sv file")
+            fail_to_run(f"{folders[kit]} holds no .sv file")
 
     # files and the modules they hold
     wrappers = {}
     models = {}
     for kit in KITS:
-        print(f"rtl/{kit}:")
+        print(f"{folders[kit]}:")
         wrappers[kit] = set()
         models[kit] = set()
         for path, names in modules_by_file(kit_files[kit]).items():
@@ -108,7 +126,7 @@ def main():
     for kit in KITS[1:]:
         for name in sorted(wrappers[reference] ^ wrappers[kit]):
             owner = reference if name in wrappers[reference] else kit
-            errors.append(f"wrapper {name} is only in rtl/{owner}")
+            errors.append(f"wrapper {name} is only in {folders[owner]}")
 
     # identical port lists and parameters
     lists = {kit: port_lists(kit, kit_files[kit]) for kit in KITS}
@@ -116,13 +134,13 @@ def main():
         count = len(errors)
         for kit in KITS:
             if name not in lists[kit]:
-                errors.append(f"{name} is not a top module in rtl/{kit}, so its ports were not read")
+                errors.append(f"{name} is not a top module in {folders[kit]}, so its ports were not read")
         present = [kit for kit in KITS if name in lists[kit]]
         for kit in present[1:]:
             first_ports, first_parameters = lists[present[0]][name]
             ports, parameters = lists[kit][name]
             if ports != first_ports:
-                errors.append(f"{name}: ports differ between rtl/{present[0]} and rtl/{kit}:\n"
+                errors.append(f"{name}: ports differ between {folders[present[0]]} and {folders[kit]}:\n"
                               f"    {present[0]}: {first_ports}\n    {kit}: {ports}")
             if parameters != first_parameters:
                 errors.append(f"{name}: parameters differ: {first_parameters} against {parameters}")
@@ -133,7 +151,7 @@ def main():
     kit_modules = set().union(*wrappers.values(), *models.values())
     for path, names in modules_by_file(shared).items():
         text = read_text(path)
-        for cell in sorted(set(KIT_CELL.findall(text))):
+        for cell in sorted(set(kit_cell.findall(text))):
             errors.append(f"{path} names the kit cell {cell}")
         for name in sorted(set(names) & kit_modules):
             errors.append(f"{path} defines {name}, which belongs in a kit folder")
@@ -149,7 +167,7 @@ def main():
     if os.path.isfile("design.json"):
         with open("design.json", encoding="utf-8") as handle:
             listed = json.load(handle)["files"]
-        expected = set(shared) | set(kit_files["ihp"])
+        expected = set(shared) | set(kit_files[KITS[0]])
         for path in sorted(set(listed) ^ expected):
             where = "lists" if path in listed else "leaves out"
             errors.append(f"design.json {where} {path}")
