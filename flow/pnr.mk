@@ -1,7 +1,7 @@
 # Layout stages on IHP SG13G2: floorplan, power grid and placement
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-SESSION := flow/session.tcl
+SESSION := flow/session.tcl flow/kit.tcl flow/kit_ihp.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: floorplan pdn place check-floorplan FORCE
@@ -71,7 +71,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_eco.odb FORCE
 		$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
-	$(STAGE) gds $@ flow/stream.py $(BUILD)/6_final.def -- \
+	$(STAGE) gds $@ flow/stream.py flow/kit.tcl flow/kit_ihp.tcl $(BUILD)/6_final.def -- \
 		bash -c 'set -o pipefail; klayout -zz -r flow/stream.py -rd build_dir=$(BUILD) 2>&1 | tee $(BUILD)/logs/6_gds.log'
 
 # One session for each corner: with several loaded, the fast view takes the slow clock-to-output.
