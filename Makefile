@@ -17,9 +17,9 @@ include flow/pnr.mk
 include flow/handoff.mk
 
 # own checks of the targets that signoff does not measure
-.PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare em-check
+.PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare port-compare-final em-check
 
-own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare kit-diff em-check
+own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare-final kit-diff em-check
 
 # read-to-LLR latency of the RTL, limit 14 cycles
 latency:
@@ -48,6 +48,10 @@ topmetal2: $(BUILD)/6_final.gds
 # IHP netlist against the sky130 reference netlist: same LLR beats on the same core_clk cycles
 port-compare: $(BUILD)/1_synth.v build/reference/dmap_sky130.v
 	tests/port/run.sh
+
+# the same with the final netlist, written from the final database, as a second IHP side
+port-compare-final: $(BUILD)/1_synth.v $(BUILD)/6_final.odb build/reference/dmap_sky130.v
+	FINAL_ODB=$(BUILD)/6_final.odb tests/port/run.sh
 
 # grid electromigration: the supply currents of the sign-off IR run against the kit's DC limits
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
