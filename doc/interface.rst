@@ -331,6 +331,29 @@ to that of the next, provided the next window is complete in memory.
 An LLR beat is valid at the port 13 cycles after its cell's memory read is
 issued, when the output queue is empty and the link is ready.
 
+Reads after a stall. Reads are at least four cycles apart, but a read that
+was held back does not wait for that four-cycle spacing to come round
+again. It is issued as soon as its cause clears:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read held back by
+     - read issued
+     - its LLR beat valid at the port
+   * - room in an output queue
+     - two cycles after the beat that makes room leaves the port
+     - 15 cycles after that beat left
+   * - the priors of cell 0 at a pass turnaround, when both of its
+       extrinsic beats are taken after the previous pass's last LLR beat
+     - three cycles after the later of the two is taken
+     - 16 cycles after that beat was taken
+
+For example, when both decoders hold ready low for 60 cycles or more in the
+middle of a pass and then keep it high, each link sends its eight queued
+beats in the first eight cycles, nothing in the next seven, and the next
+cell's beat in the sixteenth.
+
 Windows and order of requests
 -----------------------------
 
@@ -398,7 +421,12 @@ neither reset clears a flop asynchronously in the other domain.
      - Everything is cleared.
 
 With ``test_mode`` = 1 the reset synchronizers pass the reset ports straight
-through and ``scan_en`` opens every clock gate. The block is not otherwise
+through and ``scan_en`` opens every clock gate. Each reset port then clears
+and releases the flops of its own domain directly. While ``core_rst_n`` is
+high the ``core_clk`` flops run as in functional use, and after a core reset
+``*_ext_ready`` rises at the first ``core_clk`` edge after the release. The
+cell input group still sees both ports through its synchronizers, so
+``cell_ready`` keeps the timing given below. Apart from this the block is not
 specified in test mode, which is for scan only.
 
 After release, ``cell_ready`` rises within six ``cell_clk`` cycles of the

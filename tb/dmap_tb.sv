@@ -10,6 +10,11 @@ module dmap_tb;
   localparam int WINDOW_GOAL = 132000;
   localparam int TURNAROUND_MARGIN = 100;
   localparam int QUEUE_SLACK = 8;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int STALL_CYCLES = 60;
+  localparam int ROOM_TO_BEAT = 15;
+  localparam int PRIOR_TO_BEAT = 16;
+  localparam int EXT_HISTORY = 16384;
   localparam string CASE_DIRECTORY = "tests/cases/window_two_pass";
 
   // Design ports
@@ -155,8 +160,8 @@ module dmap_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("run %s: %0d windows checked, %0d core and %0d enhanced beats, %0d core cycles",
-             test, windows_checked, beats_checked[CORE_LINK], beats_checked[ENHANCED_LINK], core_cycle);
+    $display("run %s: %0d windows checked, %0d core and %0d enhanced beats, %0d core cycles, %0d pass turnarounds timed",
+             test, windows_checked, beats_checked[CORE_LINK], beats_checked[ENHANCED_LINK], core_cycle, interlocks_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -379,6 +384,15 @@ module dmap_tb;
   // Distance bits at which each level decided an LLR in the sweep run
   logic [9:0] winner_distances [32];
 
+  // Read issue after a stall
+  bit resume_watch;
+  int both_low_run;
+  int resume_edge;
+  int resumes_checked;
+  bit interlock_timing;
+  int interlocks_checked;
+  longint ext_taken_cycle [2][EXT_HISTORY];
+
   // Link checks
   int core_released_edges;
   bit ext_ready_seen [2];
@@ -430,6 +444,9 @@ module dmap_tb;
       end
       core_ext = core_ext_store[slot][1 - parity][position];
       enhanced_ext = enhanced_ext_store[slot][1 - parity][position];
+      if (interlock_timing && position == 0)
+        check_interlock(name, pass, pass_base[CORE_LINK][slot][1 - parity], pass_base[ENHANCED_LINK][slot][1 - parity],
+                        pass_last_cycle[link]);
     end
 
     cell_llrs(window_cells[slot][position], window_levels[slot], core_ext, enhanced_ext, core_llr, enhanced_llr);
@@ -515,6 +532,21 @@ module dmap_tb;
     end
   endtask
 
+  // The first read of a pass waits for the first cell's priors once the previous pass has left the
+  // port. Its beat must then follow the later of the two extrinsic beats by a fixed count.
+  task automatic check_interlock(string name, int pass, int core_serial, int enhanced_serial, longint previous_last);
+    longint later;
+    later = ext_taken_cycle[CORE_LINK][core_serial % EXT_HISTORY];
+    if (ext_taken_cycle[ENHANCED_LINK][enhanced_serial % EXT_HISTORY] > later)
+      later = ext_taken_cycle[ENHANCED_LINK][enhanced_serial % EXT_HISTORY];
+    if (later <= previous_last)
+      return;
+    interlocks_checked++;
+    if (core_cycle - later != PRIOR_TO_BEAT)
+      fail($sformatf("%s_llr beat of cell 0 pass %0d came %0d cycles after its last prior was taken, expected %0d",
+                     name, pass + 1, core_cycle - later, PRIOR_TO_BEAT));
+  endtask
+
   task automatic check_pass_rate(int link, string name, int pass);
     longint duration;
     longint low;
@@ -546,6 +578,30 @@ module dmap_tb;
       fail($sformatf("window of four passes took %0d cycles, over %0d", cycles, WINDOW_GOAL));
   endtask
 
+  // Edge r is the first with both readies high again. The queued beats leave at r to r + 7, the
+  // read that their room allows is issued at r + 2, and its beat is valid at r + 15.
+  task automatic check_resume();
+    if (!cdec_llr_ready || !edec_llr_ready) begin
+      fail("bench: ready fell again before the first beat after a stall");
+      resume_edge = -1;
+      return;
+    end
+    if (resume_edge < QUEUE_DEPTH && !(cdec_llr_valid && edec_llr_valid))
+      fail($sformatf("queued beat %0d missing %0d cycles after ready rose from a stall", resume_edge + 1, resume_edge));
+    if (resume_edge >= QUEUE_DEPTH && resume_edge < ROOM_TO_BEAT && (cdec_llr_valid || edec_llr_valid))
+      fail($sformatf("a ninth beat %0d cycles after ready rose from a stall, before a new read could reach the port",
+                     resume_edge));
+    if (resume_edge == ROOM_TO_BEAT) begin
+      if (!(cdec_llr_valid && edec_llr_valid))
+        fail($sformatf("no beat %0d cycles after ready rose from a stall: the read that the room allowed was late",
+                       ROOM_TO_BEAT));
+      resumes_checked++;
+      resume_edge = -1;
+      return;
+    end
+    resume_edge++;
+  endtask
+
   task automatic flush_links();
     for (int link = 0; link < 2; link++) begin
       window_sequence[link] = windows_complete;
@@ -565,6 +621,8 @@ module dmap_tb;
       if (judging && (cdec_llr_valid || edec_llr_valid || cdec_ext_ready || edec_ext_ready))
         fail("decoder-link valid or ready high while core_rst_n is low");
       core_released_edges = 0;
+      resume_edge = -1;
+      both_low_run = 0;
       ext_ready_seen[CORE_LINK] = 1'b0;
       ext_ready_seen[ENHANCED_LINK] = 1'b0;
       previous_valid[CORE_LINK] = 1'b0;
@@ -586,9 +644,12 @@ module dmap_tb;
           ext_ready_seen[ENHANCED_LINK] = 1'b1;
         if (core_released_edges == 5 && !(ext_ready_seen[CORE_LINK] && ext_ready_seen[ENHANCED_LINK]))
           fail("ext_ready not high within four core_clk cycles of the core reset release");
-        if (core_released_edges <= 3 && (cdec_ext_ready || edec_ext_ready))
+        if (!test_mode && core_released_edges <= 3 && (cdec_ext_ready || edec_ext_ready))
           fail($sformatf("ext_ready high %0d core_clk edges after the core reset release, before the synchronizer lets go",
                          core_released_edges - 1));
+        // In test mode the port releases the core flops directly, so ready follows the first edge.
+        if (test_mode && core_released_edges == 2 && !(cdec_ext_ready && edec_ext_ready))
+          fail("ext_ready not high one core_clk cycle after the core reset release in test mode");
         ext_ready_low[CORE_LINK] = cdec_ext_ready ? 0 : ext_ready_low[CORE_LINK] + 1;
         ext_ready_low[ENHANCED_LINK] = edec_ext_ready ? 0 : ext_ready_low[ENHANCED_LINK] + 1;
         if (core_released_edges > 5 && (ext_ready_low[CORE_LINK] == 17 || ext_ready_low[ENHANCED_LINK] == 17))
@@ -613,6 +674,14 @@ module dmap_tb;
       previous_last[ENHANCED_LINK] = edec_llr_last;
       previous_data[ENHANCED_LINK] = edec_llr_data;
 
+      // beats after both links held ready low until reads stopped
+      if (judging && resume_watch && resume_edge < 0 && cdec_llr_ready && edec_llr_ready
+          && both_low_run >= STALL_CYCLES)
+        resume_edge = 0;
+      if (resume_edge >= 0)
+        check_resume();
+      both_low_run = (!cdec_llr_ready && !edec_llr_ready) ? both_low_run + 1 : 0;
+
       // The output queue absorbs about eight cycles of each spell of ready low, so only the rest may cost throughput.
       if (!cdec_llr_ready || !edec_llr_ready) begin
         either_low_cycles++;
@@ -626,6 +695,11 @@ module dmap_tb;
         low_run = 0;
         either_low_before = 1'b0;
       end
+
+      if (cdec_ext_valid && cdec_ext_ready)
+        ext_taken_cycle[CORE_LINK][core_sent % EXT_HISTORY] = core_cycle;
+      if (edec_ext_valid && edec_ext_ready)
+        ext_taken_cycle[ENHANCED_LINK][enhanced_sent % EXT_HISTORY] = core_cycle;
 
       if (cdec_llr_valid && cdec_llr_ready)
         check_beat(CORE_LINK, cdec_llr_last, {36'b0, cdec_llr_data});
@@ -954,12 +1028,42 @@ module dmap_tb;
     end_run(1);
   endtask
 
+  // Both links hold ready low until reads stop, then keep it high until the next read's beat is out
+  task automatic hold_and_resume(int count);
+    int checked;
+    checked = resumes_checked;
+    resume_watch = 1'b1;
+    for (int k = 0; k < count; k++) begin
+      @(negedge core_clk);
+      ready_mode = READY_ALWAYS;
+      wait_core(40 + below(24));
+      @(negedge core_clk);
+      ready_mode = READY_HELD;
+      wait_core(STALL_CYCLES + 4 + below(40));
+      @(negedge core_clk);
+      ready_mode = READY_ALWAYS;
+      wait_core(ROOM_TO_BEAT + 8);
+    end
+    resume_watch = 1'b0;
+    if (resumes_checked - checked != count)
+      fail($sformatf("bench: %0d of %0d stalls checked", resumes_checked - checked, count));
+  endtask
+
   task automatic run_backpressure();
     plausible_rate = 1'b1;
-    ready_mode = 1;
+    interlock_timing = 1'b0;
+    ready_mode = READY_DROPS;
     gap_mode = 1;
     equalizer_gaps = 1'b1;
     push_window(random_packet(2));
+
+    // held stalls early in the first pass, where only the queues hold reads back
+    while (window_pass[CORE_LINK] != 0 || window_cell[CORE_LINK] < 400)
+      wait_core(16);
+    hold_and_resume(12);
+    @(negedge core_clk);
+    ready_mode = READY_DROPS;
+    $display("backpressure: %0d held stalls checked", resumes_checked);
     end_run(1);
   endtask
 
@@ -1060,7 +1164,47 @@ module dmap_tb;
     if (core_received == core_sent || enhanced_received == enhanced_sent || fill_count == 0)
       fail("bench: core reset missed the decoders' pending beats or the window fill");
     pulse_reset(1'b1, 1'b0, 150000 + below(250000));
+    wait_windows(1);
+    while (core_received != core_sent || enhanced_received != enhanced_sent)
+      wait_core(64);
+    test_mode_resets();
     end_run(1);
+  endtask
+
+  // With test_mode high and the block idle, each reset port clears and releases its own domain
+  // directly. The core flops must keep running while core_rst_n is high.
+  task automatic test_mode_resets();
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    repeat (16) begin
+      @(posedge core_clk);
+      if (!cdec_ext_ready || !edec_ext_ready || !cell_ready)
+        fail("ext_ready or cell_ready low in test mode with both resets high");
+    end
+
+    after_cell_edge(below(18080));
+    assert_reset(1'b1, 1'b0);
+    #0.5;
+    if (cdec_ext_ready || edec_ext_ready || cdec_llr_valid || edec_llr_valid)
+      fail("decoder-link valid or ready still high just after core_rst_n fell in test mode");
+    #150.0;
+    core_rst_n = 1'b1;
+    wait_core(8);
+
+    after_cell_edge(below(18080));
+    assert_reset(1'b0, 1'b1);
+    #0.5;
+    if (cell_ready)
+      fail("cell_ready still high just after cell_rst_n fell in test mode");
+    #150.0;
+    cell_rst_n = 1'b1;
+    repeat (8) @(posedge cell_clk);
+    if (!cell_ready || !cdec_ext_ready || !edec_ext_ready)
+      fail("ready low after both test-mode resets ended");
+
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    $display("test mode: reset ports checked");
   endtask
 
   // Cell reset alone while one window is demapped and the next is partly full
@@ -1301,6 +1445,15 @@ module dmap_tb;
     cell_released_edges = 0;
     cell_ready_seen = 1'b0;
     core_released_edges = 0;
+    resume_watch = 1'b0;
+    both_low_run = 0;
+    resume_edge = -1;
+    resumes_checked = 0;
+    interlock_timing = 1'b1;
+    interlocks_checked = 0;
+    for (int link = 0; link < 2; link++)
+      for (int n = 0; n < EXT_HISTORY; n++)
+        ext_taken_cycle[link][n] = 0;
     strict_rate = 1'b0;
     plausible_rate = 1'b0;
     measure_window = 1'b0;
@@ -1346,7 +1499,7 @@ module dmap_tb;
         phase_ps = phase_ps * 31 + test[c];
       phase_ps = 57 + 160 * ((phase_ps & 32'h7FFFFFFF) % 113);
     end
-    ready_mode = 0;
+    ready_mode = READY_ALWAYS;
     gap_mode = 0;
     ext_mode = EXT_UNIFORM;
     random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);

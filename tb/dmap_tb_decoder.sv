@@ -88,8 +88,10 @@ module dmap_tb_decoder #(
         end
       end
 
-      if (ready_mode == 0) begin
+      if (ready_mode == READY_ALWAYS) begin
         llr_ready <= 1'b1;
+      end else if (ready_mode == READY_HELD) begin
+        llr_ready <= 1'b0;
       end else if (low_count > 0) begin
         low_count--;
         llr_ready <= 1'b0;

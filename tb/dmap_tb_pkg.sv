@@ -13,6 +13,11 @@ package dmap_tb_pkg;
   localparam int CORE_LINK = 0;
   localparam int ENHANCED_LINK = 1;
 
+  // LLR ready of the decoder models
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_DROPS = 1;
+  localparam int READY_HELD = 2;
+
   // extrinsic value sources
   localparam int EXT_UNIFORM = 0;
   localparam int EXT_EXTREME = 1;
