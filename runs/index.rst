@@ -123,9 +123,21 @@ with the bench of the sweep run (default draw: 29 of 30 caught overall and
        needs a new cell, which reloads the registers that the flag enables
        one cycle before its push
    * - 107 (draw 2)
-     - read issue gap after a stall
-     - a read may start up to two cycles later after a stall, and the
-       specification states no read latency after a stall
+     - rtl/dmap_sequencer.sv, ``gap[1]`` stuck at 1 on its hold input
+     - caught since the bench's stall checks: doc/interface.rst now states
+       when a held-back read is issued, and the backpressure run times the
+       first beat after each stall (caught by test=vectors)
    * - 103 (draw 3)
-     - test_mode bypass of a reset synchronizer
-     - the bench runs no window in test mode
+     - rtl/dmap_reset_sync.sv, ``reset_in_n`` inverted in the test-mode
+       bypass of the core reset synchronizer
+     - caught since the bench's test-mode check at the end of reset_core,
+       which shows each reset port reaching its domain directly (caught by
+       test=reset_core,seed=5)
+
+With those checks, draw 2 catches 19 of 20 in control logic and draw 3
+catches 17 of 20. The default draw is unchanged (29 of 30, 19 of 20).
+Survivors of draws 2 and 3 that were not worked on: 5 (``lane_dimension``
+never reset) and 92 (``first_stage`` of the cell reset synchronizer never
+reset) in draw 2, and 96 (``stage_step`` never reset), 98 (``|stage_valid``
+stuck at 1 in ``lanes_busy``) and 108 (``cell_index`` never reset) in
+draw 3.
