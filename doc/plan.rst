@@ -240,6 +240,34 @@ Clock gates sit on the lanes and reducer, which are stopped while no cell is
 in flight, on each window's configuration registers, and on the composite
 level tables.
 
+Size
+----
+
+The specification planned about 32,000 instances. That estimate did not
+hold at ``LANES`` = 16. Synthesis of the frozen RTL gives 46,833 cells, and
+scan, the clock tree, repair and hold buffers, tie cells and antenna diodes
+bring the final netlist of run route-4 to 53,567 cells without fill. Fewer
+lanes would break the latency bound (Throughput), so 53,567 at 16 lanes is
+the corrected planned size.
+
+Tie cells
+~~~~~~~~~
+
+Every flop without a reset ties its ``RESET_B`` high, and a few constant
+inputs are tied low, which makes 6,319 tie loads. The floorplan stage first
+gives each load a tie cell of its own, and after global placement the loads
+share them (flow/tie_share.tcl). A tie cell drives at most eight loads, the
+library's default fanout limit, all inside one 40 um tile. A ``RESET_B`` pin
+is 4.8 fF at the slow corner, and Metal2 carries about 0.09 fF/um, so a full
+group with 200 um of wire stays near 60 fF, a fifth of the library's default
+capacitance limit of 0.3 pF. The net never switches and the tie cell has no
+timing arc, so no slew is computed on it. The fanout limit is the one that
+binds.
+
+In route-4 this cut the tie cells from 6,327 (45,919 um2) to 1,423
+(10,328 um2). The largest group spans 77.7 um by half-perimeter and the mean
+is 38.6 um.
+
 Floorplan
 ---------
 
