@@ -101,6 +101,20 @@ the seven macros, and a final count leaves out fill.
      - 0 router, sign-off drc passed (main rules)
      - 60,015 final
      - routed_timing.rst, signoff.csv
+   * - route-4
+     - GDS by ``make signoff`` from an empty build folder (frozen outline,
+       shared tie cells, router's antenna repair at the SRAMs)
+     - +1.125
+     - 0
+     - +0.058
+     - 0
+     - 0 router, sign-off drc passed (main rules)
+     - 53,567 final
+     - route_4.rst, signoff.csv
+
+Two records belong to no single run: planted_faults.rst shows each own check
+failing once on a planted fault, and handoff_reading.rst reads the hand-off
+views of route-4 against its database.
 
 Mutant survivors of the bench, from the mutant check on the RTL of place-5
 with the bench of the sweep run (default draw: 29 of 30 caught overall and

@@ -11,43 +11,53 @@ same RTL also synthesizes on sky130 as a reference.
 
 ![routed layout](runs/route.png)
 
-The picture is the routed design of run route-3 (runs/index.rst): window
+The picture is the routed design of run route-4 (runs/index.rst): window
 memories west, enhanced priors east, core priors in the south row, logic in
 the central band.
 
-**Status: SIGNOFF PASS (run route-3).** The full design has been taken from synthesis to
-GDS by `make signoff` (run route-3), and the sign-off command has run every
-check on that layout in both modes (func, shift) at every corner, followed
-by the own checks, which all passed. The DRC check ran the kit's main
-rules only. Its extra rules were left out as at a release, and the density
-rules were not run, since the block has no metal fill of its own (see
-Known gaps).
+**Status: SIGNOFF PASS (run route-4), release 1.0 not yet made.** `make
+signoff` took the frozen RTL from a clean build folder to GDS with the
+frozen outline, shared tie cells and the router's own antenna repair at the
+SRAM pins (run route-4, runs/route_4.rst). The sign-off command ran every
+check on that layout in both modes (func, shift) at every corner and gave
+SIGNOFF PASS, and the own checks that followed all passed, the grid
+electromigration check and the IHP against sky130 comparison on the final
+netlist among them. The DRC check ran the kit's main rules only, as a
+release of over 10,000 cells does; one run with the extra rules was started
+on the same GDS outside the flow (Known gaps). The figures below come from
+route-4, which ran the flow scripts of commit 23f454b with the own checks of
+commits 6b4530d, dd37d48, 929766f and 7e2f9c8. Later commits gather the
+kit-dependent settings into per-kit files (their floorplan and grid
+databases were compared byte for byte with route-4's), add bench checks and
+documents, and the release run rebuilds everything at the release commit.
 
-**RTL freeze.** The RTL is frozen as of run route-3. At 52% utilization of
-cells and macros and 1.6:1, its measured area (0.766 mm2 of cells with one
-tie cell for each tie load, 3.214 mm2 of macros) gives a core of
-3,507.36 x 2,181.06 um and a die of 3,527.52 x 2,203.74 um (doc/plan.rst,
-Floorplan). A later RTL change needs a reason from a report, a review or a
-failing test.
+**RTL freeze.** The RTL is frozen as of run route-3, and the outline with it:
+a core of 3,507.36 x 2,181.06 um and a die of 3,527.52 x 2,203.74 um, which
+the floorplan stage now takes as fixed sizes (doc/plan.rst, Floorplan). A
+later RTL change needs a reason from a report or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 88 MHz, WNS >= 0 | routed and extracted: WNS +1.054 ns in mode func, +6.064 ns in mode shift | route-3 |
-| hold, fast corner | >= 0 | routed and extracted: +0.048 ns in both modes | route-3 |
-| window throughput | <= 132,000 cycles | 131,736 cycles (`bench_window_cycles`) | bench workload |
-| read-to-LLR latency | <= 14 cycles | 13 cycles on every beat of both links | `make latency` (RTL, two-pass window) |
-| cells | about 32,000 planned, 64,000 ceiling | 46,833 synthesized, 60,015 in the final netlist without fill (5,190 tie cells, 1,475 antenna diodes) | route-3 |
-| utilization | 52% at start | 52.0% at the floorplan, 53.5% routed | route-3 |
-| outline | 1.6:1 | 3,527.5 x 2,203.7 um die (1.6007:1) | route-3 |
-| static IR drop | <= 3% per rail | 0.064% on VDD, 0.115% on VSS (sign-off, static, each rail fed over its 47 TopMetal1 pins) | route-3 |
-| routing layers | Metal1 to Metal5 signals, TopMetal1 supply | Metal2 to Metal5 signals, no TopMetal2 | route-3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the kit's extra DRC rules and the density rules not run | route-3, runs/signoff.csv |
+| core clock, slow corner with 5% OCV | 88 MHz, WNS >= 0 | routed and extracted: WNS +1.125 ns in mode func, +6.295 ns in mode shift | route-4 |
+| hold | >= 0 at every corner | +0.058 ns (fast corner, both modes) | route-4 |
+| window throughput | <= 132,000 cycles | 131,736 cycles (`bench_window_cycles`) | route-4, bench workload |
+| read-to-LLR latency | <= 14 cycles | 13 cycles on every beat of both links | `make latency` in route-4; since commit 101f169 it also checks every wrapper port in both kits (CI) |
+| port result 1: IHP against sky130 | the same LLR beats on the same cycles | 16,200 beats a link on both links, identical in cycle, last flag and data for the IHP synthesized netlist, the IHP final netlist and the sky130 reference | `make port-compare-final` in route-4 |
+| port result 2: only the wrappers differ | memory and clock-gate wrappers only | `KIT DIFF PASS`; the wrapper ports' latency is the same in both kits; every kit setting is found in the installed kit (doc/plan.rst, Kit-dependent settings) | `make kit-diff` in route-4; settings and wrapper latency from commit 101f169 on, not yet in a full run |
+| cells | about 32,000 planned, 64,000 ceiling | 46,833 synthesized, 53,567 in the final netlist without fill (1,423 tie cells, 114 antenna diodes); 53,567 is the corrected planned size at 16 lanes (doc/plan.rst, Size) | route-4 |
+| outline | fixed at RTL freeze, die at most 7,773,800 um2 | 3,527.52 x 2,203.74 um die (7,773,737 um2, 1.6007:1) | route-4 |
+| utilization | 52% at start | 51.5% at the floorplan, 52.9% routed (cells and macros over the core) | route-4 |
+| static IR drop | <= 3% per rail | 0.066% on VDD, 0.098% on VSS (sign-off, static, each rail fed over its 47 TopMetal1 pins) | route-4 |
+| grid electromigration | within the kit's DC limits | worst 0.187 of the DC limit (Metal1 inside a cell's supply pin, taken at minimum width); rails 0.106, Metal5 straps 0.071, vias 0.030, TopVia1 0.023 | route-4, `make em-check` |
+| power | none | 55.25 mW in the sign-off workload at the typical corner, 12.09 mW of it in the SRAMs | route-4 |
+| routing layers | Metal1 to Metal5 signals, TopMetal1 supply | Metal2 to Metal5 signals, no TopMetal2 | route-4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the kit's extra DRC rules and the density rules not run (the lock check read no lock beside the build folder of that run; it passes in the working copy) | route-4, runs/signoff.csv |
 
-The timing figures are the flow's own reports on the final database
-(runs/routed_timing.rst); the sign-off run's slack check passed on the same
-database.
+The timing figures are the sign-off run's slack check on the final database;
+the flow's own timing stage read the same within 2 ps
+(runs/route_4.rst).
 
 ## Building
 
@@ -61,8 +71,10 @@ content of its inputs changes.
 | `make floorplan`, `make pdn`, `make place` | `2_floorplan.odb`, `3_pdn.odb`, `4_place.odb` |
 | `make cts`, `make groute`, `make route`, `make eco`, `make final` | `5_cts.odb` to `6_final.odb`, `6_final.v` and `6_final.gds` |
 | `make views`, `make timing` | Liberty views at three corners and the LEF abstract in `build/dmap/views/`, routed timing reports by mode |
-| `make signoff` | the whole flow, then `signoff` (with `--record`, so `runs/signoff.csv` is rewritten) and the own checks; about four and a half hours from a clean checkout (`SIGNOFF_JOBS=10` for the sign-off run) |
-| `make own-checks` | latency, four-state (RTL, synthesized and final netlists), scan shift, TopMetal2 and the IHP against sky130 comparison |
+| `make signoff` | the whole flow, then `signoff` (with `--record`, so `runs/signoff.csv` is rewritten) and the own checks; about two and a half hours from a clean checkout with `THREADS=8 SIGNOFF_JOBS=10` (route-4) |
+| `make own-checks` | latency, four-state (RTL, synthesized and final netlists), scan shift, TopMetal2, the IHP against sky130 comparison on the synthesized and final netlists (`port-compare-final`), the kit comparison and the grid electromigration check (`em-check`, which reads the sign-off run's IR currents) |
+| `make handoff` | the hand-off set in `build/handoff/`: database, GDS, netlists with and without supply pins, SPEF and Liberty at three corners, SDC of each mode, LEF abstract and the enhanced link's pin order |
+| `make integration-tables` | the generated tables of doc/integration.rst, from the hand-off set |
 | `make reference` | sky130 reference netlist `build/reference/dmap_sky130.v` |
 | `make kit-diff` | only the memory and clock-gate wrappers differ between kits |
 | `make model-check` | reference model self-test and the committed case |
@@ -96,29 +108,35 @@ command, which is the project's sign-off.
 
 ## Known gaps
 
+- Release 1.0 has not been made. It needs one more `make signoff` from a
+  clean checkout of the release commit with the sign-off command's release
+  bars.
 - The sign-off runs leave out the kit's extra DRC rules, as a release of
-  over 10,000 cells does (`[decks]` in signoff/dmap.toml). On the trial
-  layout of run route-1 they had not finished after three hours.
+  over 10,000 cells does (`[decks]` in signoff/dmap.toml). One run with them
+  was started on the GDS of route-4, outside the flow (runs/route_4.rst
+  gives how far it got).
 - The kit's density rules were not checked. The block carries no metal or
   active fill of its own, and the rules are left to the chip's fill.
-- The sign-off command does not see the antenna diodes at the SRAM pins,
-  and its antenna check reads the router's model of the SRAMs, which has no
-  antenna values. The kit's antenna deck, tightened so that a diode only a
-  higher metal joins does not count, reported no marker in 31 rules on the
-  final GDS of route-3 (53 minutes). It was run once outside the flow and
-  has not been tried on a layout known to break a rule.
+- The kit's antenna deck, tightened so that a diode only a higher metal joins
+  does not count, was run once by hand on the GDS of route-4 (38 minutes).
+  It marks eight gates inside two SRAMs, by address pins, at ratios of 201
+  to 210 against 200. The sign-off antenna check, which reads the SRAMs'
+  antenna areas from the kit's LEF, passed; the closing notes of the
+  sign-off command allow up to 220 on that deck. On route-3, with a diode
+  placed by hand at every SRAM pin, the same deck marked nothing.
 - The sign-off IR check feeds each rail over all 47 of its TopMetal1 pin
   shapes, which is more than a chip grid may give. The placement stage's
-  estimate with three feed points a strap gave 1.56% on VDD and 1.75% on VSS
-  (route-3), inside the 3% limit.
-- Every flop without a reset ties its reset pin through a cell of its own
-  (5,190 tie cells). Sharing them would remove about 5,000 instances, and
-  has not been tried.
-- The IHP and sky130 netlists gave the same LLR beats on the same cycles over
-  the two-pass window case (`make port-compare`). It takes about seven
-  minutes and is not in CI.
+  estimate with three feed points a strap is in runs/route_4.rst. The
+  electromigration check reads the currents of that same model.
+- The grid electromigration check takes a Metal1 segment inside a cell's
+  supply pin at the layer's minimum width, and splits a via's current
+  evenly over the branches that the IR solver gives it. Both choices
+  overstate the ratio.
 - `LANES` stays at 16. Fewer lanes (12 to 15) would come nearer the planned
   32,000 instances but break the 14-cycle latency bound and leave only two
   passes per window (doc/plan.rst, Throughput).
 - Two mutants of the default draw survive the bench (runs/index.rst): one is
-  equivalent, the other has no effect at the ports.
+  equivalent, the other has no effect at the ports. Draws 2 and 3 leave
+  five more, listed there.
+- The floorplan's `cell_*` pin pattern also matches `cell_clk` and
+  `cell_rst_n`, which leaves two empty pin slots on the west edge.
