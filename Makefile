@@ -11,6 +11,8 @@ export BUILD_DIR := $(BUILD)
 STAGE := scripts/stage.sh
 SIGNOFF_CONFIG := signoff/dmap.toml
 SIGNOFF_JOBS ?= $(THREADS)
+# --release for a release run
+SIGNOFF_FLAGS ?=
 
 include flow/synth.mk
 include flow/pnr.mk
@@ -87,7 +89,7 @@ early: $(BUILD)/4_place.odb
 # The own checks run after a failing sign-off too, and either failure fails the target.
 signoff: final views timing
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/dmap || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/dmap || status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

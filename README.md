@@ -83,7 +83,8 @@ content of its inputs changes.
 
 `THREADS` (default 4) sets the thread count of every flow tool, and results
 repeat exactly only at one thread count. `SIGNOFF_JOBS` (default `THREADS`)
-sets the cores of the sign-off run alone.
+sets the cores of the sign-off run alone. `SIGNOFF_FLAGS=--release` runs the sign-off command at
+its release bars.
 
 ## Test command
 
