@@ -13,7 +13,11 @@ an export of the checkout (``git archive HEAD``) in which the planted file
 replaced the original. The scan shift script writes its netlist into
 ``build/scan`` of the checkout it runs from, so it ran from a clean export
 too, to keep the planted netlist out of the checkout's build folder. No run
-used more than two threads.
+used more than two threads. The comparison's planted netlist was kept in a
+folder of its own (``$PLANTED/port`` stands for it). Its comparison step was
+also run alone on edited copies of passing beat files: a dropped beat, a
+missing last beat, an extra beat and a beat one cycle late each failed, and
+an unchanged copy passed. A simulation that stops early was not planted.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +74,19 @@ used more than two threads.
      - the same, with ``--lef $PLANTED/em/tech_no_topvia1.lef`` and the
        sign-off run's own current files
      - ``EM FAIL: build/signoff/dmap/ir/VDD.current.csv: TopVia1 has no DC current limit``
+   * - IHP against sky130 comparison
+     - copy of the sky130 reference netlist with the output buffer of
+       ``cdec_llr_data[3]`` tied high (``.A(1'b1)``)
+     - ``THREADS=2 PORT_OUT=build/port-h3 FINAL_ODB=build/dmap/6_final.odb REFERENCE_DIR=$PLANTED/port tests/port/run.sh``
+     - ``port-compare ihp core: differs at beat 1: ihp "core 12947 0 3a1", sky130 "core 12947 0 3a9"``,
+       the same for the final netlist, then ``port-compare: FAIL (2 link comparisons differ)``
+   * - IHP against sky130 comparison
+     - a reference folder without the netlist, a final database path that
+       does not exist, and an empty database
+     - the same, with ``REFERENCE_DIR`` or ``FINAL_ODB`` on the missing or
+       empty file
+     - ``port-compare: FAIL (missing .../dmap_sky130.v)``, ``FAIL (missing
+       .../6_final.odb)`` and ``FAIL (final: write_verilog failed, ...)``
    * - kit comparison
      - copy of ``rtl/`` and ``design.json`` with an ``sg13g2_buf_1``
        instance added to ``rtl/dmap_sync.sv``
