@@ -11,8 +11,10 @@ export BUILD_DIR := $(BUILD)
 STAGE := scripts/stage.sh
 SIGNOFF_CONFIG := signoff/dmap.toml
 SIGNOFF_JOBS ?= $(THREADS)
-# --release for a release run
+# --release for a release run, which compares its figures with runs/signoff.csv instead of
+# writing them
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD := $(if $(findstring --release,$(SIGNOFF_FLAGS)),,--record)
 
 include flow/synth.mk
 include flow/pnr.mk
@@ -89,7 +91,7 @@ early: $(BUILD)/4_place.odb
 # The own checks run after a failing sign-off too, and either failure fails the target.
 signoff: final views timing
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/dmap || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff/dmap || status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
