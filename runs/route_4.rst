@@ -205,12 +205,36 @@ pin shapes::
 Kit extra DRC rules
 -------------------
 
-One run of the drc check with the kit's extra rules was started on route-4's
-GDS at 10:21, outside the flow, with its own output folder and four jobs
+One run of the drc check with the kit's extra rules was made on route-4's
+GDS outside the flow, with its own output folder and four jobs
 (``signoff run <copy of signoff/dmap.toml with extra_rules = true> --only drc
--j 4``). The command splits the extra rules into seven decks. By 11:35 two of
-them had ended with no marker (``Rule LU.a: 0 error(s)``, 46 minutes), and
-the other five were still running.
+-j 4``). It started at 10:21 and was stopped at 13:55, after 3 hours 34
+minutes, before the session's fifth hour. The command runs the main rules in
+three decks and the extra rules in six, one thread each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - rules
+     - result
+   * - main rules (front end, wells, back end)
+     - 590, as in every sign-off run
+     - ended, no marker (back end 14 minutes, front end 17, wells 34)
+   * - extra rules, decks 1, 2, 3 and 5
+     - latch-up LU.a, LU.d and LU.d1, and 88 metal and metal-fill rules
+       (M1.c to M5.d, M1Fil to M5Fil and others)
+     - ended, no marker (14 to 46 minutes each)
+   * - extra rules, deck 0
+     - 181 rules (seal ring, pSD, CntB, NWell, npnG2, pad, resistor, MIM
+       and gate rules among them)
+     - not finished after 3 hours 19 minutes
+   * - extra rules, deck 4
+     - LU.c and LU.c1 (extension of abutted well and substrate ties)
+     - not finished after 3 hours 19 minutes
+
+So the extra rules are checked in part. Nothing that ended found a marker,
+and two decks, which hold most of the extra rules, did not end.
 
 Own checks
 ----------
