@@ -111,6 +111,16 @@ the seven macros, and a final count leaves out fill.
      - 0 router, sign-off drc passed (main rules)
      - 53,567 final
      - route_4.rst, signoff.csv
+   * - release-1.0
+     - GDS by ``make signoff`` at the release bars, from an empty build
+       folder (commit 7af9247)
+     - +1.125
+     - 0
+     - +0.058
+     - 0
+     - 0 router, sign-off drc passed (main rules)
+     - 53,567 final
+     - release_1_0.rst
 
 Two records belong to no single run: planted_faults.rst shows each own check
 failing once on a planted fault, and handoff_reading.rst reads the hand-off

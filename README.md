@@ -15,21 +15,18 @@ The picture is the routed design of run route-4 (runs/index.rst): window
 memories west, enhanced priors east, core priors in the south row, logic in
 the central band.
 
-**Status: SIGNOFF PASS (run route-4), release 1.0 not yet made.** `make
-signoff` took the frozen RTL from a clean build folder to GDS with the
-frozen outline, shared tie cells and the router's own antenna repair at the
-SRAM pins (run route-4, runs/route_4.rst). The sign-off command ran every
-check on that layout in both modes (func, shift) at every corner and gave
-SIGNOFF PASS, and the own checks that followed all passed, the grid
-electromigration check and the IHP against sky130 comparison on the final
-netlist among them. The DRC check ran the kit's main rules only, as a
-release of over 10,000 cells does; one run with the extra rules was started
-on the same GDS outside the flow (Known gaps). The figures below come from
-route-4, which ran the flow scripts of commit 23f454b with the own checks of
-commits 6b4530d, dd37d48, 929766f and 7e2f9c8. Later commits gather the
-kit-dependent settings into per-kit files (their floorplan and grid
-databases were compared byte for byte with route-4's), add bench checks and
-documents, and the release run rebuilds everything at the release commit.
+**Release 1.0: SIGNOFF PASS at the release bars (run release-1.0, commit
+7af9247).** The release run was `make signoff THREADS=8 SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder
+(runs/release_1_0.rst). The sign-off command ran every check in both modes
+(func, shift) at every corner, the lock among them, and gave SIGNOFF PASS at
+its release bars with nothing pending. The own checks that followed all
+passed, both port results among them. The flow's figures of the release run
+equal those of the closure run route-4 (runs/route_4.rst) at every stage,
+and the table below gives route-4's figures, which the release run read
+again. The DRC check ran the kit's main rules only, as a release of over
+10,000 cells does (Known gaps). Open items: none in signoff/pending; Known
+gaps lists what was not run or not judged.
 
 **RTL freeze.** The RTL is frozen as of run route-3, and the outline with it:
 a core of 3,507.36 x 2,181.06 um and a die of 3,527.52 x 2,203.74 um, which
@@ -109,9 +106,6 @@ command, which is the project's sign-off.
 
 ## Known gaps
 
-- Release 1.0 has not been made. It needs one more `make signoff` from a
-  clean checkout of the release commit with the sign-off command's release
-  bars.
 - The sign-off runs leave out the kit's extra DRC rules, as a release of
   over 10,000 cells does (`[decks]` in signoff/dmap.toml). One run with them
   was started on the GDS of route-4, outside the flow (runs/route_4.rst
