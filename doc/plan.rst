@@ -5,8 +5,8 @@ Gimhae-DMAP is the soft demapper between the equalizer and the two LDPC
 decoders of an ATSC 3.0 receiver with layered-division multiplexing. A robust
 QPSK core layer and an enhanced layer with 16 non-uniform levels per
 dimension are superposed at a configured injection level. For each dimension
-of each cell we form the 32 composite levels, compute a max-log metric for
-every one, and send the extrinsic LLR of each of the five bits to the decoder
+of each cell the block forms the 32 composite levels, computes a max-log metric for
+every one, and sends the extrinsic LLR of each of the five bits to the decoder
 that owns it. The decoders return extrinsic values, which become the priors
 of the next pass over the same window. This is the port of the block from
 sky130 to IHP SG13G2. The sky130 build stays as a synthesis reference made
@@ -55,7 +55,7 @@ The metric of a level is ``1024 * A(l) - rel * d * d`` and one LLR unit is
 back by ten bits at the output, so the lanes and the output stage cannot
 disagree about the scale.
 
-We chose ten bits from the formats. A sample has ten bits (-512 to 511), and
+Ten bits were chosen from the formats. A sample has ten bits (-512 to 511), and
 the 32 composite levels of a dimension are some 20 to 40 sample units apart.
 The reliability ``rel`` has eight bits and is set by the equalizer as
 ``1024 / (2 * sigma^2)`` in sample units, so ``rel`` from 1 to 255 covers a
@@ -217,7 +217,7 @@ each crossing is bounded by a maximum delay of one ``core_clk`` period.
 Each reset port clears its own domain asynchronously through a reset
 synchronizer. The FIFO, the parser and the window fill form a group that
 either port clears, and each side of the group is cleared on its own clock
-from synchronized copies of both ports. We keep the Gray pointers free of any
+from synchronized copies of both ports. The Gray pointers are kept free of any
 asynchronous clear, because a pointer that jumped between clock edges could
 be read through a synchronizer as entries that were never written. The
 minimum reset length of 150 ns covers the worst case, in which one side sees
@@ -345,9 +345,11 @@ synthesized, so its file holds no more than the reference needs.
        the PDK's SRAM library. sky130: the tiles that the kit folder models,
        with their view in the PDK's SRAM library
    * - cell Liberty for synthesis
-     - PDK ``sg13g2_stdcell``, slow view
+     - platform ``sg13g2_stdcell``, slow view
      - PDK ``sky130_fd_sc_hd``, ``ss_100C_1v60``
-     - IHP: the PDK's copy of the platform's ``SLOW_LIB_FILES``. sky130:
+     - IHP: the platform's ``SLOW_LIB_FILES``, the same file that placement,
+       routing, the flow's timing and the sign-off read (revision 0.1.3; the
+       PDK's own copy is 0.1.4). The synthesis log names the file. sky130:
        typed, because its platform has the typical view only
    * - Liberty of the layout corners
      - ``SLOW_LIB_FILES``, ``LIB_FILES``, ``FAST_LIB_FILES``, and the PDK's

@@ -25,11 +25,13 @@ if {[file exists design.json]} {
     set rtl_files [concat [lsort [glob rtl/*.sv]] [lsort [glob $kit(rtl)/*.sv]]]
 }
 
-# kit views at the slow corner: standard cells, and the SRAM macros that the wrappers instantiate
-set cell_lib [kit_liberty slow]
+# Views at the slow corner: the platform's standard cell Liberty, which every later stage
+# and the sign-off read, and the SRAM macros that the wrappers instantiate.
+set cell_lib [platform_liberty slow]
 set macros [macros_named_in {*}$rtl_files]
 set macro_libs [lmap name $macros {macro_liberty $name $cell_lib}]
 
+log "standard cell Liberty: $cell_lib"
 read_liberty -lib -overwrite $cell_lib
 foreach lib $macro_libs {
     read_liberty -lib -overwrite $lib
