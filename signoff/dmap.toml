@@ -93,6 +93,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
 
+# Pins, their order and the outline stay those of release 1.0 (route-4's final database,
+# written by make frozen-start).
+[frozen]
+start = "signoff/release_1_0.def"
+keep = ["pins", "pin_order", "outline"]
+
 # The kit's extra rules had not finished after two hours on a trial layout of this die, so
 # every run leaves them out, as a release does.
 [decks]
