@@ -21,9 +21,9 @@ include flow/pnr.mk
 include flow/handoff.mk
 
 # own checks of the targets that signoff does not measure
-.PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare port-compare-final em-check
+.PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare port-compare-final em-check spares frozen-start
 
-own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare-final kit-diff em-check
+own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare-final kit-diff em-check spares
 
 # read-to-LLR latency of the RTL, limit 14 cycles
 latency:
@@ -66,6 +66,18 @@ em-check:
 		openroad -exit -no_init -log $(BUILD)/logs/em_geometry.log scripts/em_geometry.tcl
 	scripts/check_em.py --lef $(TECH_LEF) --geometry $(BUILD)/reports/em_geometry.tsv \
 		VDD=$(IR_DIR)/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv | tee $(BUILD)/reports/em_check.rpt
+
+# spare cells of the final database, as the placement stage left them
+spares: $(BUILD)/4_place.odb $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	PLACE_ODB=$(BUILD)/4_place.odb FINAL_ODB=$(BUILD)/6_final.odb REPORT_DIR=$(BUILD)/reports \
+		openroad -exit -no_init -log $(BUILD)/logs/spares.log scripts/check_spares.tcl
+
+# start of the sign-off frozen check: pins and outline of a released final database
+FROZEN_START := signoff/release_1_0.def
+frozen-start:
+	@test -n "$(RELEASE_ODB)" || { echo "frozen-start: set RELEASE_ODB to the release's 6_final.odb" >&2; exit 2; }
+	scripts/frozen_start.py --odb $(RELEASE_ODB) --release "release 1.0" $(FROZEN_START)
 
 .PHONY: all
 all: final

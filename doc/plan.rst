@@ -317,6 +317,63 @@ Metal5 stripes that also cross every macro's Metal4 supply pins, and
 vertical TopMetal1 stripes that carry the block's supply pins. TopMetal2 is
 left to the chip. The static IR drop must stay within 3% on each rail.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a logic fix after tape-out can be
+made in metal alone. They are sized for a change of up to about 100 gates
+and 16 flops, most likely in the LLR output and prior write-back path or in
+one of the two decoder links. The placement stage adds them after global
+placement (flow/spares.tcl), in two kinds of cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - where
+     - cells
+   * - grid
+     - a staggered grid over the free core, 200 um apart in each row, four
+       rows to the logic band, each row reaching both core edges; a point
+       inside a macro moves out past a 15 um halo, and a point with no logic
+       within 150 um is dropped
+     - ``inv_2``, ``nand2_1``, ``nor2_1``, ``a21o_1`` (AND-OR), and an
+       ``xor2_1`` or a ``mux2_1`` in turn; every eighth also an
+       ``sdfrbpq_1``
+   * - site
+     - the centre of the cells of the core LLR queue and core link, the
+       enhanced LLR queue and output, the enhanced link, the write-back
+       datapath and the reducer
+     - two each of ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``,
+       ``mux2_1``, ``xor2_1`` and ``a21o_1``, and four ``sdfrbpq_1``
+
+The grid's row pitch is the band's height over four (232 um), so a point
+halfway between two clusters is at most about 140 um from one. The placement
+stage measures the distance from every logic cell to its nearest cluster and
+stops if one is over 150 um. The five site clusters hold 70 gates and 20
+flops beside the likeliest places, and the grid clusters around them add
+five gates each within reach.
+
+Every spare input is tied, low for logic inputs, ``D``, ``SCE`` and ``SCD``
+and high for ``RESET_B``. The spares' inputs first go to two temporary tie
+cells, and the shared tie step (Tie cells) then regroups them with the
+design's own tie loads, at most eight loads to a tie cell inside a 40 um
+tile. Outputs are left open. Spare gates are ``dont_touch`` from the
+placement stage on, spare flops from the end of the clock tree stage, and
+every spare is locked after the placement stage's legalization, so no later
+repair, legalization or ECO removes, resizes or moves one. ``make spares``
+holds the final database to that.
+
+The spare flops hang on the clock tree of their domain: ``cell_clk`` inside
+the box of the ``cell_clk`` registers and ``core_clk`` elsewhere. The tree
+builder then balances them with the registers around them. A fix that uses
+one only rewires ``D``, ``Q`` and the reset, and its clock arrives with the
+skew that the tree was built and signed off with. A flop with a tied clock
+would need a new wire from a leaf buffer, which adds load to a balanced net
+in a change where the tree can no longer be rebuilt. The cost is one clock
+pin of load a spare flop and its clock power. The spare flops are on no scan
+chain, so a flop that a fix uses is outside scan.
+
 Kit-dependent settings
 ----------------------
 

@@ -402,5 +402,12 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -f
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/5_cts_electrical.rpt
 report_design_area > $build_dir/reports/5_cts_area.rpt
 
+# spare flops, now on the tree, are kept from later repair like the spare gates
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 write_db $build_dir/5_cts.odb
 report_run "cts"

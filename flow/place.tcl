@@ -36,10 +36,22 @@ source flow/fanout_tree.tcl
 fanout_tree $block scan_en sg13g2_buf_8 8 scan_en_tree
 step_time "scan enable tree"
 
+# spare cells, inputs on temporary tie cells until the ties are shared
+source flow/spares.tcl
+step_time "spare cells"
+
 # shared tie cells, now that their loads are placed
 source flow/tie_share.tcl
 share_ties $block $tie_max_loads $tie_tile_um
 step_time "shared tie cells"
+
+# Spare gates are kept from repair from here on. Spare flops stay free until the clock
+# tree is built, because the tree builder can't connect a dont_touch sink.
+foreach inst $spare_cells {
+  if {![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
@@ -75,6 +87,11 @@ puts "place: $buffered SRAM inputs buffered"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spares stay where they are now: later legalization moves no locked cell.
+foreach inst $spare_cells {
+  $inst setPlacementStatus LOCKED
+}
 step_time "detailed placement"
 
 # reports at the slow corner
