@@ -126,10 +126,31 @@ Two records belong to no single run: planted_faults.rst shows each own check
 failing once on a planted fault, and handoff_reading.rst reads the hand-off
 views of route-4 against its database.
 
-Mutant survivors of the bench, from the mutant check on the RTL of place-5
-with the bench of the sweep run (default draw: 29 of 30 caught overall and
-19 of 20 in control logic; draws 2 and 3: 29 and 30 of 30, 18 and 17 of
-20):
+Mutant survivors of the bench, from the mutant check on the RTL and bench of
+release 1.0 (the bench is unchanged since):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught overall
+     - caught in control logic
+     - survivors
+   * - default
+     - 29 of 30
+     - 19 of 20
+     - 22, 109
+   * - 2 (``--seed 2``)
+     - 29 of 30
+     - 19 of 20
+     - 5, 92
+   * - 3 (``--seed 3``)
+     - 30 of 30
+     - 17 of 20
+     - 96, 98, 108
+
+No survivor changes a port in functional use, so none has a bench test. The
+check's proofs of them stopped at their time limit without a result.
 
 .. list-table::
    :header-rows: 1
@@ -142,26 +163,68 @@ with the bench of the sweep run (default draw: 29 of 30 caught overall and
      - equivalent: the partial sum at that step is at most 2,545 for any
        distance, so bit 14 is never set
    * - 109
-     - rtl/dmap_demap.sv, reset of the I-complete flag
-     - no port behaviour depends on it: after a reset, the first LLR beat
-       needs a new cell, which reloads the registers that the flag enables
-       one cycle before its push
-   * - 107 (draw 2)
-     - rtl/dmap_sequencer.sv, ``gap[1]`` stuck at 1 on its hold input
-     - caught since the bench's stall checks: doc/interface.rst now states
-       when a held-back read is issued, and the backpressure run times the
-       first beat after each stall (caught by test=vectors)
-   * - 103 (draw 3)
-     - rtl/dmap_reset_sync.sv, ``reset_in_n`` inverted in the test-mode
-       bypass of the core reset synchronizer
-     - caught since the bench's test-mode check at the end of reset_core,
-       which shows each reset port reaching its domain directly (caught by
-       test=reset_core,seed=5)
+     - rtl/dmap_demap.sv, ``i_complete`` never reset
+     - its input includes ``stage_valid[6]``, which the reset clears, so the
+       first ``core_clk`` edge of any reset clears the flag too
+   * - 5 (draw 2)
+     - rtl/dmap_demap.sv, ``lane_dimension`` never reset
+     - a core reset during the Q half of a cell can leave it at 1, but it
+       only selects the half of the distribution flops that the lanes read,
+       the lanes' clock stays gated off until the next cell, and that cell
+       loads 0 on the same edge. Only ``scan_en`` at 1 opens the gate
+       earlier, and ``scan_en`` is 0 in functional use.
+   * - 92 (draw 2)
+     - rtl/dmap_reset_sync.sv, ``first_stage`` of the cell reset
+       synchronizer never reset
+     - the cell reset is released one ``cell_clk`` edge early, but it only
+       clears ``cell_ready``, and the cell side's group clear holds
+       ``cell_ready`` low until the same edge through its own
+       synchronizer. A cell reset shorter than one ``cell_clk`` period
+       would show it.
+   * - 96 (draw 3)
+     - rtl/dmap_demap.sv, ``stage_step[5]`` never reset
+     - it loads ``stage_step[4]``, which the reset clears, so it is zero from
+       the first ``core_clk`` edge of the reset
+   * - 98 (draw 3)
+     - rtl/dmap_demap.sv, ``|stage_valid`` stuck at 1 in ``lanes_busy``
+     - a clock-gate enable: the lanes and reducer then run between cells,
+       and the next cell overwrites all they load before it is used
+   * - 108 (draw 3)
+     - rtl/dmap_sequencer.sv, ``cell_index`` never reset
+     - a read needs ``active``, and the window start that sets ``active``
+       loads ``cell_index`` with 0 on the same edge. Until then it drives
+       only idle SRAM address pins and capture flops behind clock gates
+       that only ``scan_en`` opens.
 
-With those checks, draw 2 catches 19 of 20 in control logic and draw 3
-catches 17 of 20. The default draw is unchanged (29 of 30, 19 of 20).
-Survivors of draws 2 and 3 that were not worked on: 5 (``lane_dimension``
-never reset) and 92 (``first_stage`` of the cell reset synchronizer never
-reset) in draw 2, and 96 (``stage_step`` never reset), 98 (``|stage_valid``
-stuck at 1 in ``lanes_busy``) and 108 (``cell_index`` never reset) in
-draw 3.
+These reasons were checked by simulation, and for 92 also by a proof. The
+side-by-side simulation in tests/survivors/ runs the original RTL and a copy
+that holds each mutant on the same stimulus. Every output is compared at
+every falling edge of either clock. Each mutant had eight runs of 6 ms, six
+from a random start state and two from all ones. Those runs carried 287
+resets (108 core, 119 cell and 60 both, half of them at exactly 150 ns, 60
+core resets with the lanes busy or a beat offered) and 246,460 beats per
+link. No output differed for any mutant, and none differed in two more runs
+per mutant with ``test_mode`` at 1. The mutated flop held a value other than
+its reset value at 93 core reset releases for 5, 179 cell reset releases for
+92 and 168 core reset releases for 108. The runs can fail. With ``scan_en``
+held at 1 and both copies started from the same state, 5 and 108 differed in
+four runs out of four and the unmutated copy in none. With cell resets cut to
+1 to 17 ns, 92 differed in one run out of two. 96, 98 and 109 differed under
+neither condition.
+
+For 92, an SBY model of the cell reset path (``dmap_reset_sync``, the
+cell-side ``dmap_sync`` pair and ``cell_ready`` of each version) proves the
+two ``cell_ready`` outputs equal with abc pdr when each cell reset lasts
+nine ``cell_clk`` edges. Without that assumption, BMC finds a difference at
+step 4.
+
+The runs repeat with ``tests/survivors/build.sh``, then
+``tests/survivors/campaign.sh`` (the functional, test-mode and short-reset
+runs, which fail unless every functional and test-mode run is equivalent)
+and ``tests/survivors/campaign_scan.sh``, with output in
+``build/survivors/``; the proof is ``sby -f
+tests/survivors/formal92/reset92.sby``. They are not part of CI.
+
+Not run: no proof of 5, 96, 98, 108 or 109, and no simulation on netlists.
+The reason for 96 holds only at 16 lanes, where ``stage_step[5]`` feeds no
+other logic.
