@@ -4,7 +4,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_FILES := dmap.odb dmap.gds dmap.lef dmap.v dmap_pg.v dmap_edec_pins.txt \
+HANDOFF_FILES := dmap.odb dmap.gds dmap.lef dmap.v dmap_pg.v dmap_edec_pins.txt dmap_spares.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),dmap_$(corner).lib dmap_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),dmap_$(mode).sdc)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/dmap_$(corner).lib)
@@ -16,15 +16,24 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/dmap_$(corne
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_FILES)
 
-# database, layout and abstract as the final stage wrote them
+# database and layout as the final stage wrote them
 $(HANDOFF_DIR)/dmap.odb: $(BUILD)/6_final.odb FORCE
 	$(STAGE) handoff_odb $@ $< -- cp $< $@
 
 $(HANDOFF_DIR)/dmap.gds: $(BUILD)/6_final.gds FORCE
 	$(STAGE) handoff_gds $@ $< -- cp $< $@
 
+# The final stage's abstract, with each signal pin's antenna figures read from the final
+# database and the two clock pins marked USE CLOCK.
 $(HANDOFF_DIR)/dmap.lef: $(BUILD)/6_final.odb FORCE
-	$(STAGE) handoff_lef $@ $(BUILD)/views/dmap.lef -- cp $(BUILD)/views/dmap.lef $@
+	$(STAGE) handoff_lef $@ scripts/lef_antenna.py $(BUILD)/6_final.odb $(BUILD)/views/dmap.lef -- \
+		$(OPENROAD) -python scripts/lef_antenna.py --odb $(BUILD)/6_final.odb --abstract $(BUILD)/views/dmap.lef \
+		--clock core_clk --clock cell_clk --output $@
+
+# every spare cell, from the spare check of the final database
+$(HANDOFF_DIR)/dmap_spares.txt: spares
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/reports/spares.txt $@
 
 # Liberty and SPEF of a corner, which the view stage writes in a session of that corner alone
 $(HANDOFF_DIR)/dmap_%.lib: $(BUILD)/views/dmap_%.lib FORCE
@@ -52,3 +61,4 @@ integration-tables: $(HANDOFF_DIR)/dmap.lef
 	@test -n "$(HANDOFF_RUN)" || { echo "integration-tables: set HANDOFF_RUN, e.g. HANDOFF_RUN=route-3" >&2; exit 2; }
 	python3 scripts/integration_tables.py --run $(HANDOFF_RUN) --lef $(HANDOFF_DIR)/dmap.lef \
 		--pin-order $(BUILD)/reports/edec_pin_order.txt --chains $(BUILD)/reports/scan_chains.txt doc/integration.rst
+

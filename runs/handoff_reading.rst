@@ -12,7 +12,7 @@ threads.
 Building the set
 ----------------
 
-We built the set in a scratch clone of commit e752155, whose ``build/dmap``
+The set was built in a scratch clone of commit e752155, whose ``build/dmap``
 held links to route-4's final database, GDS, view files and the floorplan
 and scan reports. Route-4 itself ran the flow scripts of commit 23f454b, so
 only the hand-off rules and scripts are the later ones. Make was told that
@@ -71,9 +71,9 @@ route-3 that included a tie cell per flop (for example
 Abstract against the database
 -----------------------------
 
-We dumped every block pin of ``dmap.odb`` with OpenROAD (name, direction,
-signal type, and the layer and rectangle of each shape) and compared the
-list with the PIN blocks of ``dmap.lef``. All 185 pins and 277 shapes agree
+Every block pin of ``dmap.odb`` was dumped with OpenROAD (name, direction,
+signal type, and the layer and rectangle of each shape), and the list was
+compared with the PIN blocks of ``dmap.lef``. All 185 pins and 277 shapes agree
 in name, direction, use, layer and position to the nanometre. The abstract
 is byte for byte the one of route-3, so everything below held for route-3
 as well.
@@ -105,7 +105,7 @@ hand-off SPEF and read constraints/dmap.sdc as the view stage reads it
 uncertainty set to zero, the setup and hold constraints of an input follow
 from the slack and the port arrival of its worst path, and the
 clock-to-output delay of an output is the arrival at the port for the edge
-at the ``core_clk`` pin. We compared four inputs (``edec_ext_data[0]``,
+at the ``core_clk`` pin. Four inputs were compared (``edec_ext_data[0]``,
 ``edec_ext_data[47]``, ``edec_ext_valid``, ``edec_llr_ready``) and five
 outputs (``edec_llr_valid``, ``edec_llr_last``, ``edec_llr_data[0]``,
 ``edec_llr_data[47]``, ``edec_ext_ready``), rising and falling.
@@ -147,8 +147,8 @@ first point (1 fF) the delays of all five outputs agree within 2 ps. At
 transition at 1 fF is 23 to 60 ps shorter than the routed one, and at every
 later point up to 300 fF the transitions agree exactly while the rising
 delay stays 46 ps (slow), 30 ps (typ) or 19 ps (fast) above. The error is
-on the safe side for the top level's setup, and we have not found its
-cause. The views were left as the view stage wrote them.
+on the safe side for the top level's setup, and its cause was not found
+in this reading. The views were left as the view stage wrote them.
 
 Pin order table against the abstract
 ------------------------------------
@@ -202,7 +202,7 @@ OpenSTA found 466 drivers without parasitics (476 on route-3). All of them
 drive nets with no load: 218 dummy clock loads, 32 unused SRAM read bits
 (``A_DOUT[28]`` to ``[31]`` and ``[60]`` to ``[63]`` of the four window
 macros) and 216 cell outputs that drive nothing, such as
-``u_writeback/_604_``. We did not look further into those cells.
+``u_writeback/_604_``. Those cells were not examined further.
 
 Not read
 --------

@@ -93,6 +93,26 @@ an unchanged copy passed. A simulation that stops early was not planted.
      - ``scripts/kit_diff.py $PLANTED/kit_diff``
      - ``kit-diff: rtl/dmap_sync.sv names the kit cell sg13g2_buf_1``, then
        ``KIT DIFF FAIL (1)``
+   * - hand-off abstract antenna figures
+     - copy of route-4's ``views/dmap.lef`` with the pin ``cdec_ext_data[0]``
+       renamed ``cdec_ext_data[99]`` in its ``PIN`` and ``END`` lines, in a
+       build folder that links route-4's ``6_final.odb``
+     - ``make THREADS=1 BUILD=$PLANTED/build_renamed/dmap HANDOFF_DIR=$PLANTED/handoff -o $PLANTED/build_renamed/dmap/6_final.odb $PLANTED/handoff/dmap.lef``
+     - ``lef_antenna: FAIL (pin cdec_ext_data[99] of the abstract is not in the database)``,
+       then ``make: *** [flow/handoff.mk:29: ...] Error 1``, with no abstract written
+   * - spare cells (``make spares``)
+     - copy of route-4's ``6_final.odb`` with the spares of flow/spares.tcl
+       added and tied (the passing start; the ``cell_clk`` box was typed,
+       since that port drives tree buffers there), and a second copy of it with
+       ``spare_g000_nand2_1_0`` moved one site east and the output of
+       ``spare_g001_inv_2_0`` wired to input ``A`` of
+       ``spare_g002_nor2_1_0``
+     - ``PLACE_ODB=$PLANTED/spares.odb FINAL_ODB=$PLANTED/planted.odb REPORT_DIR=$PLANTED/spares openroad -exit -no_init scripts/check_spares.tcl``
+     - ``spare_g000_nand2_1_0 moved from (32.000, 653.040) R0 to (32.480, 653.040) R0``,
+       ``spare_g001_inv_2_0/Y drives net planted_load``,
+       ``spare_g002_nor2_1_0/A is on planted_load, which no tie cell drives``,
+       then ``spares: FAIL (3 problems)``; the unplanted copy against itself
+       gave ``spares: PASS (823 spares as placed, outputs open, inputs tied)``
 
 Floorplan check
 ---------------
