@@ -398,9 +398,17 @@ proc first_stage {inst domain} {
 }
 
 set domain [clock_domain_map $block]
+# Spare flops are scan flops that stay off the chains until a fix uses them
+# (doc/plan.rst, Spare cells).
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } else {
     lappend scan_flops [$inst getName]
   }
 }
@@ -451,8 +459,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths $length
 }
-set missing [expr {[llength $scan_flops] - [dict size $in_chain]}]
+set chained_spares [llength [lmap name $spare_flops { if {[dict exists $in_chain $name]} { set name } else { continue } }]]
+set missing [expr {[llength $scan_flops] + $chained_spares - [dict size $in_chain]}]
 verdict [expr {$missing == 0}] chain_cover "[dict size $in_chain] of [llength $scan_flops] scan flops in a chain"
+verdict [expr {$chained_spares == 0}] spare_flops "$chained_spares of [llength $spare_flops] spare flops in a chain"
 set core_lengths [lrange $lengths 1 end]
 if {[llength $core_lengths] > 0} {
   set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
