@@ -12,8 +12,9 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/dmap_$(corne
 
 .PHONY: handoff integration-tables
 
-# fails on any file missing or empty
+# fails on any file missing or empty, and on a clock-to-output arc off the routed delay
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	$(MAKE) liberty-arcs
 	scripts/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_FILES)
 
 # database and layout as the final stage wrote them
@@ -62,3 +63,12 @@ integration-tables: $(HANDOFF_DIR)/dmap.lef
 	python3 scripts/integration_tables.py --run $(HANDOFF_RUN) --lef $(HANDOFF_DIR)/dmap.lef \
 		--pin-order $(BUILD)/reports/edec_pin_order.txt --chains $(BUILD)/reports/scan_chains.txt doc/integration.rst
 
+# Clock-to-output arcs of each corner's view against the routed database, at every load index
+LIBERTY_ARCS := $(foreach corner,$(HANDOFF_CORNERS),liberty-arcs-$(corner))
+.PHONY: liberty-arcs $(LIBERTY_ARCS)
+liberty-arcs: $(LIBERTY_ARCS)
+
+$(LIBERTY_ARCS): liberty-arcs-%: $(BUILD)/views/dmap_%.lib
+	@mkdir -p $(BUILD)/logs
+	env CORNER=$* LIBERTY=$< SPEF=$(BUILD)/views/dmap_$*.spef \
+		$(OPENROAD) -log $(BUILD)/logs/liberty_arcs_$*.log scripts/read_liberty_arcs.tcl

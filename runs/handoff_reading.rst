@@ -148,7 +148,9 @@ transition at 1 fF is 23 to 60 ps shorter than the routed one, and at every
 later point up to 300 fF the transitions agree exactly while the rising
 delay stays 46 ps (slow), 30 ps (typ) or 19 ps (fast) above. The error is
 on the safe side for the top level's setup, and its cause was not found
-in this reading. The views were left as the view stage wrote them.
+in this reading. A later reading found it (Liberty clock-to-output arcs,
+route-4): the SDC's port load stayed in each net's reduced parasitics, and
+this reading's routed side was taken with the same stale load. The views were left as the view stage wrote them.
 
 Pin order table against the abstract
 ------------------------------------

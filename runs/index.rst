@@ -122,9 +122,12 @@ the seven macros, and a final count leaves out fill.
      - 53,567 final
      - release_1_0.rst
 
-Two records belong to no single run: planted_faults.rst shows each own check
-failing once on a planted fault, and handoff_reading.rst reads the hand-off
-views of route-4 against its database.
+Four records belong to no single run: planted_faults.rst shows each own check
+failing once on a planted fault, handoff_reading.rst reads the hand-off views
+of route-4 against its database, lef_antenna_reading.rst reads three pins of
+the abstract with antenna figures against route-4's database, and
+liberty_arcs.rst finds the cause of the high clock-to-output arcs and reads
+every arc of the fixed views against route-4's routed timing.
 
 Mutant survivors of the bench, from the mutant check on the RTL and bench of
 release 1.0 (the bench is unchanged since):
