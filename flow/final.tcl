@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and constraints of dmap
 source [file join [file dirname [info script]] session.tcl]
 
-read_db $build_dir/6_eco.odb
+read_db $build_dir/6_fanout.odb
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build_dir/6_final.v

@@ -37,11 +37,12 @@ check-floorplan: $(BUILD)/4_place.odb
 VIEW_CORNERS := slow typ fast
 TIMING_MODES := func shift
 
-.PHONY: cts groute route eco final gds views timing
+.PHONY: cts groute route eco fanout final gds views timing
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
+fanout: $(BUILD)/6_fanout.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/dmap_$(corner).lib) $(BUILD)/6_final.gds
@@ -66,8 +67,14 @@ $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb FORCE
 		$(BUILD)/6_route_fast.spef $(CONSTRAINTS) -- \
 		$(OPENROAD) -log $(BUILD)/logs/6_eco.log flow/eco.tcl
 
-$(BUILD)/6_final.odb: $(BUILD)/6_eco.odb FORCE
-	$(STAGE) final $@ flow/final.tcl $(SESSION) $(BUILD)/6_eco.odb $(CONSTRAINTS) -- \
+# drivers that the diodes took over the fanout limit, split on the routed database
+$(BUILD)/6_fanout.odb: $(BUILD)/6_eco.odb FORCE
+	$(STAGE) fanout $@ flow/fanout_split.tcl $(SESSION) $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef \
+		$(BUILD)/6_eco_fast.spef $(CONSTRAINTS) -- \
+		$(OPENROAD) -log $(BUILD)/logs/6_fanout.log flow/fanout_split.tcl
+
+$(BUILD)/6_final.odb: $(BUILD)/6_fanout.odb FORCE
+	$(STAGE) final $@ flow/final.tcl $(SESSION) $(BUILD)/6_fanout.odb $(CONSTRAINTS) -- \
 		$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE

@@ -66,7 +66,7 @@ content of its inputs changes.
 |---|---|
 | `make synth` | `build/dmap/1_synth.v` |
 | `make floorplan`, `make pdn`, `make place` | `2_floorplan.odb`, `3_pdn.odb`, `4_place.odb` |
-| `make cts`, `make groute`, `make route`, `make eco`, `make final` | `5_cts.odb` to `6_final.odb`, `6_final.v` and `6_final.gds` |
+| `make cts`, `make groute`, `make route`, `make eco`, `make fanout`, `make final` | `5_cts.odb` to `6_final.odb`, `6_final.v` and `6_final.gds`; `make fanout` splits drivers that antenna diodes took over the fanout limit |
 | `make views`, `make timing` | Liberty views at three corners and the LEF abstract in `build/dmap/views/`, routed timing reports by mode |
 | `make signoff` | the whole flow, then `signoff` (with `--record`, so `runs/signoff.csv` is rewritten) and the own checks; about two and a half hours from a clean checkout with `THREADS=8 SIGNOFF_JOBS=10` (route-4) |
 | `make own-checks` | latency, four-state (RTL, synthesized and final netlists), scan shift, TopMetal2, the IHP against sky130 comparison on the synthesized and final netlists (`port-compare-final`), the kit comparison and the grid electromigration check (`em-check`, which reads the sign-off run's IR currents) |
