@@ -6,11 +6,58 @@ takes cells from the equalizer on its west edge, talks to the core LDPC
 decoder on its north edge and to the enhanced LDPC decoder on its east edge.
 The enhanced decoder is an existing block on the far side of the FFT
 memories, so its link is the one long route that the top level must plan
-around. The figures here come from run release-1.0, a ``make signoff`` from
-a clean checkout of the release commit, whose sign-off command passed at
-its release bars. Each table says which run or report it was taken from.
-The routed database of release-1.0 is byte for byte that of route-4, the
-closure run listed in Runs.
+around. Release 1.1 is the current release (Changes in release 1.1). Its
+pins and outline are those of release 1.0, so the pin, supply and scan
+tables below, generated from release-1.0's hand-off set, hold for it
+unchanged. Other figures name the run that gave them. The routed database
+of release-1.0 is byte for byte that of route-4, and release-1.1's is
+route-6's.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is the block's first respin. Its RTL, outline and pins are
+those of release 1.0. The sign-off command's frozen check compares the
+pins, their order and the outline of the final layout with release 1.0's
+(signoff/release_1_0.def, written from route-4's final database), and it
+passed in the release run. The two empty west pin slots stay as released
+(Outline and pins). The top level sees these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.0
+     - release 1.1
+   * - ``dmap.lef``
+     - no antenna figures; ``core_clk`` and ``cell_clk`` marked
+       ``USE SIGNAL``
+     - antenna figures on every signal pin; the two clock pins marked
+       ``USE CLOCK``
+   * - ``dmap_*.lib``
+     - clock-to-output tables up to 51 ps (slow), 32 ps (typ) and 21 ps
+       (fast) above the routed delay; every input pin 10 fF high; each output
+       pin given its wire's capacitance
+     - clock-to-output tables measured on the routed database at every load
+       index; input pins without the SDC's port load; output pins with no
+       capacitance, since the wire is inside the tables
+   * - ``dmap.v``, ``dmap_pg.v``, ``dmap.odb``, ``dmap.gds``
+     - no spare cells
+     - spare cells (``spare_*``) with tied inputs and open outputs, and the
+       spare flops on the clock trees (doc/plan.rst, Spare cells)
+   * - ``dmap_spares.txt``
+     - none
+     - the spare list, from ``make spares``
+
+The antenna figures describe the block's side of each pin's net in the final
+database. An input gives the gate area that its net reaches inside the block
+(``ANTENNAGATEAREA``) and the diode area on it (``ANTENNADIFFAREA``), an
+output gives its driver's diffusion area, and every signal pin gives the
+net's metal and cut area inside the block by layer
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). OpenROAD's
+``check_antennas`` at a top level reads the gate and diffusion areas but
+not the partial metal areas, which a stricter checker adds to the top
+level's own wire (runs/lef_antenna_reading.rst).
 
 Hand-off views
 --------------
@@ -34,7 +81,8 @@ GDS structure headers and on the third line of each SPEF file.
    * - ``dmap.gds``
      - layout, with the kit's cell and SRAM layouts merged in
    * - ``dmap.lef``
-     - abstract: outline, pins, and an obstruction over Metal1 to TopMetal1
+     - abstract: outline, pins with their antenna figures, and an
+       obstruction over Metal1 to TopMetal1
    * - ``dmap.v``, ``dmap_pg.v``
      - netlist without and with the ``VDD`` and ``VSS`` connections, fill
        cells left out (they hold no devices)
@@ -46,6 +94,8 @@ GDS structure headers and on the third line of each SPEF file.
      - constraints of the functional and scan-shift modes
    * - ``dmap_edec_pins.txt``
      - enhanced link pins from south to north, with edge, position and layer
+   * - ``dmap_spares.txt``
+     - every spare cell, with its type, place, region and clock net
 
 The SDC files are constraints/dmap.sdc as it reads on the final database in
 each mode, written out as plain SDC. They need neither the ``MODE`` variable
@@ -62,13 +112,18 @@ corner. The reasons for the exceptions stay in constraints/dmap.sdc.
 The Liberty models carry the block's clock latency in their arcs, so a top
 level that times the block through them needs no block SDC at all. Their
 arcs are nominal, so the top level must apply its own OCV derate and
-clock uncertainty to them. Read against the routed timing of route-4, whose
-Liberty files release-1.0 repeats unchanged, the setup and hold constraints
-of the enhanced link inputs agree to 0.01 ps at every corner. The
-clock-to-output tables agree within 2 ps at the 1 fF point and read up to
-47 ps (slow), 30 ps (typ) and 20 ps (fast) above the routed delays from
-23.4 fF up, which errs on the safe side (run record Hand-off reading,
-route-4).
+clock uncertainty to them. From release 1.1 the view stage measures each
+clock-to-output table on the routed database, at every load index of the
+table, and the output pins carry no capacitance of their own, since the
+wire to the port is inside the tables. ``make liberty-arcs`` reads every
+such arc back against the routed timing. On route-6's views, which the
+release-1.1 hand-off set holds, every delay and transition of the 75
+outputs agreed within 0.01 ps at all seven loads of each corner (limit
+5 ps). The input pins' capacitances no longer include the SDC's 10 fF port
+load (``cdec_ext_valid`` reads 0.0046 pF at the slow corner in route-6, against
+0.0141 pF in route-4). The readings
+of route-4's views and the cause of their error are in the run record
+Liberty clock-to-output arcs.
 
 Outline and pins
 ----------------
@@ -409,9 +464,8 @@ What the top level owns
 - Metal and active fill over the block. The block has no fill of its own,
   and its density rules were not checked.
 - The seal ring, and the chip's DRC with the kit's recommended rules kept.
-- Antenna rules on the top level's wires into the block's pins. The
-  abstract carries no antenna figures, so the gate area behind each input
-  must be taken from the netlist.
+- Antenna rules on the top level's wires into the block's pins, from the
+  abstract's antenna figures (Changes in release 1.1).
 - The reset of both decoders with ``core_rst_n``, and a configuration
   packet from the equalizer ahead of every window.
 - Clock distribution that clocks the far end of each link together with

@@ -247,8 +247,12 @@ The specification planned about 32,000 instances. That estimate did not
 hold at ``LANES`` = 16. Synthesis of the frozen RTL gives 46,833 cells, and
 scan, the clock tree, repair and hold buffers, tie cells and antenna diodes
 bring the final netlist of run route-4 to 53,567 cells without fill. Fewer
-lanes would break the latency bound (Throughput), so 53,567 at 16 lanes is
-the corrected planned size.
+lanes would break the latency bound (Throughput). Release 1.1 adds 818
+spare cells (Spare cells) and the 343 tie cells that their inputs need, and
+run route-6 has 54,725 cells without fill, 53,907 without the spares. So
+54,725 at 16 lanes is the corrected planned size, of which 53,564 are the
+design's own (53,567 in route-4; the remaining difference is in repair and
+antenna diodes, 72 against 114).
 
 Tie cells
 ~~~~~~~~~
@@ -354,15 +358,29 @@ stops if one is over 150 um. The five site clusters hold 70 gates and 20
 flops beside the likeliest places, and the grid clusters around them add
 five gates each within reach.
 
+In run route-6 the spares are 818 cells: 142 grid clusters and five site
+clusters, 780 gates (152 each of ``inv_2``, ``nand2_1``, ``nor2_1`` and
+``a21o_1``, 81 ``xor2_1``, 81 ``mux2_1``, 10 ``buf_2``) and 38 flops, of
+which one is on ``cell_clk``. They take 10,389 um2, and their 1,783 tied
+inputs add 343 tie cells (about 2,490 um2), so the block's cell area rose by
+12,579 um2 (1.5%) from route-4 to 843,491 um2. At placement the farthest
+logic cell stood 144.5 um from a cluster. runs/spares.rst gives the count by
+region.
+
 Every spare input is tied, low for logic inputs, ``D``, ``SCE`` and ``SCD``
 and high for ``RESET_B``. The spares' inputs first go to two temporary tie
 cells, and the shared tie step (Tie cells) then regroups them with the
 design's own tie loads, at most eight loads to a tie cell inside a 40 um
-tile. Outputs are left open. Spare gates are ``dont_touch`` from the
+tile. Outputs are left open. The spares' supply pins are joined in the final
+stage, because ``global_connect`` leaves ``dont_touch`` cells out. Their
+rails abut the grid's Metal1 rails in any case. Spare gates are
+``dont_touch`` from the
 placement stage on, spare flops from the end of the clock tree stage, and
 every spare is locked after the placement stage's legalization, so no later
-repair, legalization or ECO removes, resizes or moves one. ``make spares``
-holds the final database to that.
+repair, legalization or ECO removes, resizes or moves one. The ECO stage
+returns every locked cell to placed once its own legalization is done, and
+no stage after it legalizes. ``make spares`` holds the final database to
+the placement stage's places.
 
 The spare flops hang on the clock tree of their domain: ``cell_clk`` inside
 the box of the ``cell_clk`` registers and ``core_clk`` elsewhere. The tree
