@@ -121,6 +121,37 @@ the seven macros, and a final count leaves out fill.
      - 0 router, sign-off drc passed (main rules)
      - 53,567 final
      - release_1_0.rst
+   * - route-5
+     - sign-off by ``make signoff`` from an empty build folder (spares, one
+       Liberty; commit 4ae930d), stopped before LVS and DRC ended
+     - +0.946
+     - 0
+     - +0.075
+     - 0
+     - 0 router; sign-off grid failed and IR stopped (spare supply pins on
+       no net)
+     - 54,723 final
+     - release_1_1.rst
+   * - route-6
+     - route-5's databases up to the ECO, then fanout split, final, views
+       and ``make signoff`` with ``--record`` (commit 69b21cd)
+     - +0.948
+     - 0
+     - +0.075
+     - 0
+     - 0 router, sign-off drc passed (main rules)
+     - 54,725 final
+     - release_1_1.rst, signoff.csv
+   * - release-1.1
+     - ``make signoff`` at the release bars from a clean checkout of commit
+       ee660cd, with route-6's databases
+     - +0.948
+     - 0
+     - +0.075
+     - 0
+     - 0 router, sign-off drc passed (main rules)
+     - 54,725 final
+     - release_1_1.rst
 
 Four records belong to no single run: planted_faults.rst shows each own check
 failing once on a planted fault, handoff_reading.rst reads the hand-off views

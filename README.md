@@ -11,22 +11,44 @@ same RTL also synthesizes on sky130 as a reference.
 
 ![routed layout](runs/route.png)
 
-The picture is the routed design of run route-4 (runs/index.rst): window
-memories west, enhanced priors east, core priors in the south row, logic in
-the central band.
+The picture is the routed design of run route-6 (runs/index.rst), drawn
+from its final DEF by flow/layout_image.py: window memories west, enhanced
+priors east, core priors in the south row, logic in the central band.
 
-**Release 1.0: SIGNOFF PASS at the release bars (run release-1.0, commit
-7af9247).** The release run was `make signoff THREADS=8 SIGNOFF_JOBS=10
-SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder
-(runs/release_1_0.rst). The sign-off command ran every check in both modes
-(func, shift) at every corner, the lock among them, and gave SIGNOFF PASS at
-its release bars with nothing pending. The own checks that followed all
-passed, both port results among them. The flow's figures of the release run
-equal those of the closure run route-4 (runs/route_4.rst) at every stage,
-and the table below gives route-4's figures, which the release run read
-again. The DRC check ran the kit's main rules only, as a release of over
-10,000 cells does (Known gaps). Open items: none in signoff/pending; Known
-gaps lists what was not run or not judged.
+**Release 1.1: SIGNOFF PASS at the release bars (run release-1.1, commit
+ee660cd).** The release run was `make signoff THREADS=8 SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, whose build
+folder held route-6's databases (runs/release_1_1.rst). The sign-off command ran every check in both modes
+at every corner and gave SIGNOFF PASS with 31 checks at its release bars,
+lock, frozen and record among them, with nothing pending. Every own check
+that followed passed, spares and both port results among them, and `make
+handoff` built the set from the same databases. The figures below are
+route-6's, the record run that the release run read again.
+Release 1.1 adds 818 spare cells to the base layers, synthesizes with the
+platform's Liberty that every later stage reads, gives the abstract antenna
+figures and clock pins, and measures the Liberty views' clock-to-output
+tables on the routed database. The pins, their order and the outline are
+those of release 1.0: the sign-off frozen check held them to release 1.0's
+final layout and passed. The DRC check ran the kit's main rules only, as a
+release of over 10,000 cells does (Known gaps). Open items: none in
+signoff/pending; Known gaps lists what was not run or not judged.
+
+| figure | release 1.0 (route-4) | release 1.1 (route-6) |
+|---|---|---|
+| cells without fill | 53,567 | 54,725 (53,907 without the spares) |
+| spare cells | none | 818 (780 gates, 38 flops), 10,389 um2 |
+| tie cells | 1,423 | 1,766 (343 for the spares' inputs) |
+| antenna diodes | 114 | 72 |
+| cell area | 830,912 um2 | 843,491 um2 |
+| utilization (cells and macros over the core) | 52.9% | 53.0% |
+| setup WNS, slow corner, func / shift | +1.125 / +6.295 ns | +0.948 / +5.834 ns |
+| hold WNS, fast corner, func / shift | +0.058 / +0.058 ns | +0.075 / +0.075 ns |
+| power, sign-off workload, typical corner | 55.25 mW | 55.46 mW |
+| static IR drop, VDD / VSS | 0.066% / 0.098% | 0.076% / 0.088% |
+| grid electromigration, worst ratio to the DC limit | 0.187 | 0.202 |
+
+Release 1.0 (run release-1.0, commit 7af9247, runs/release_1_0.rst) was the
+first signed-off release, and its figures are route-4's.
 
 **RTL freeze.** The RTL is frozen as of run route-3, and the outline with it:
 a core of 3,507.36 x 2,181.06 um and a die of 3,527.52 x 2,203.74 um, which
@@ -37,20 +59,20 @@ later RTL change needs a reason from a report or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 88 MHz, WNS >= 0 | routed and extracted: WNS +1.125 ns in mode func, +6.295 ns in mode shift | route-4 |
-| hold | >= 0 at every corner | +0.058 ns (fast corner, both modes) | route-4 |
-| window throughput | <= 132,000 cycles | 131,736 cycles (`bench_window_cycles`) | route-4, bench workload |
-| read-to-LLR latency | <= 14 cycles | 13 cycles on every beat of both links | `make latency` in route-4; since commit 101f169 it also checks every wrapper port in both kits (CI) |
-| port result 1: IHP against sky130 | the same LLR beats on the same cycles | 16,200 beats a link on both links, identical in cycle, last flag and data for the IHP synthesized netlist, the IHP final netlist and the sky130 reference | `make port-compare-final` in route-4 |
-| port result 2: only the wrappers differ | memory and clock-gate wrappers only | `KIT DIFF PASS`; the wrapper ports' latency is the same in both kits; every kit setting is found in the installed kit (doc/plan.rst, Kit-dependent settings) | `make kit-diff` in route-4; settings and wrapper latency from commit 101f169 on, not yet in a full run |
-| cells | about 32,000 planned, 64,000 ceiling | 46,833 synthesized, 53,567 in the final netlist without fill (1,423 tie cells, 114 antenna diodes); 53,567 is the corrected planned size at 16 lanes (doc/plan.rst, Size) | route-4 |
-| outline | fixed at RTL freeze, die at most 7,773,800 um2 | 3,527.52 x 2,203.74 um die (7,773,737 um2, 1.6007:1) | route-4 |
-| utilization | 52% at start | 51.5% at the floorplan, 52.9% routed (cells and macros over the core) | route-4 |
-| static IR drop | <= 3% per rail | 0.066% on VDD, 0.098% on VSS (sign-off, static, each rail fed over its 47 TopMetal1 pins) | route-4 |
-| grid electromigration | within the kit's DC limits | worst 0.187 of the DC limit (Metal1 inside a cell's supply pin, taken at minimum width); rails 0.106, Metal5 straps 0.071, vias 0.030, TopVia1 0.023 | route-4, `make em-check` |
-| power | none | 55.25 mW in the sign-off workload at the typical corner, 12.09 mW of it in the SRAMs | route-4 |
-| routing layers | Metal1 to Metal5 signals, TopMetal1 supply | Metal2 to Metal5 signals, no TopMetal2 | route-4 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the kit's extra DRC rules and the density rules not run (the lock check read no lock beside the build folder of that run; it passes in the working copy) | route-4, runs/signoff.csv |
+| core clock, slow corner with 5% OCV | 88 MHz, WNS >= 0 | routed and extracted: WNS +0.948 ns in mode func, +5.834 ns in mode shift | route-6 |
+| hold | >= 0 at every corner | +0.075 ns (fast corner, both modes) | route-6 |
+| window throughput | <= 132,000 cycles | 131,736 cycles (`bench_window_cycles`) | route-6, bench workload |
+| read-to-LLR latency | <= 14 cycles | 13 cycles on every beat of both links, and the same at every wrapper port in both kits | `make latency` in route-6 and in CI |
+| port result 1: IHP against sky130 | the same LLR beats on the same cycles | 16,200 beats a link on both links, identical in cycle, last flag and data for the IHP synthesized netlist (mapped with the platform's Liberty), the IHP final netlist and the sky130 reference | `make port-compare-final` in route-6 |
+| port result 2: only the wrappers differ | memory and clock-gate wrappers only | `KIT DIFF PASS`; the wrapper ports' latency is the same in both kits; every kit setting is found in the installed kit (doc/plan.rst, Kit-dependent settings) | `make kit-diff` and `make latency` in route-6 |
+| cells | about 32,000 planned, 64,000 ceiling | 46,834 synthesized, 54,725 in the final netlist without fill (818 spares, 1,766 tie cells, 72 antenna diodes); 54,725 is the corrected planned size at 16 lanes (doc/plan.rst, Size) | route-6 |
+| outline | fixed at RTL freeze, die at most 7,773,800 um2 | 3,527.52 x 2,203.74 um die (7,773,737 um2, 1.6007:1), pins and outline held to release 1.0 by the sign-off frozen check | route-6 |
+| utilization | 52% at start | 51.5% at the floorplan, 53.0% routed (cells and macros over the core) | route-6 |
+| static IR drop | <= 3% per rail | 0.076% on VDD, 0.088% on VSS (sign-off, static, each rail fed over its 47 TopMetal1 pins) | route-6 |
+| grid electromigration | within the kit's DC limits | worst 0.202 of the DC limit (Metal1 inside a cell's supply pin, taken at minimum width); rails 0.096, Metal5 straps 0.071, vias 0.030, TopVia1 0.023 | route-6, `make em-check` |
+| power | none | 55.46 mW in the sign-off workload at the typical corner, 12.09 mW of it in the SRAMs | route-6 |
+| routing layers | Metal1 to Metal5 signals, TopMetal1 supply | Metal2 to Metal5 signals, no TopMetal2 | route-6 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks (lock, frozen against release 1.0 and record among them), with the kit's extra DRC rules and the density rules not run | release-1.1, runs/signoff.csv from route-6 |
 
 The timing figures are the sign-off run's slack check on the final database;
 the flow's own timing stage read the same within 2 ps
@@ -68,18 +90,21 @@ content of its inputs changes.
 | `make floorplan`, `make pdn`, `make place` | `2_floorplan.odb`, `3_pdn.odb`, `4_place.odb` |
 | `make cts`, `make groute`, `make route`, `make eco`, `make fanout`, `make final` | `5_cts.odb` to `6_final.odb`, `6_final.v` and `6_final.gds`; `make fanout` splits drivers that antenna diodes took over the fanout limit |
 | `make views`, `make timing` | Liberty views at three corners and the LEF abstract in `build/dmap/views/`, routed timing reports by mode |
-| `make signoff` | the whole flow, then `signoff` (with `--record`, so `runs/signoff.csv` is rewritten) and the own checks; about two and a half hours from a clean checkout with `THREADS=8 SIGNOFF_JOBS=10` (route-4) |
-| `make own-checks` | latency, four-state (RTL, synthesized and final netlists), scan shift, TopMetal2, the IHP against sky130 comparison on the synthesized and final netlists (`port-compare-final`), the kit comparison and the grid electromigration check (`em-check`, which reads the sign-off run's IR currents) |
-| `make handoff` | the hand-off set in `build/handoff/`: database, GDS, netlists with and without supply pins, SPEF and Liberty at three corners, SDC of each mode, LEF abstract and the enhanced link's pin order |
+| `make signoff` | the whole flow, then `signoff` (with `--record`, so `runs/signoff.csv` is rewritten) and the own checks; about three hours from a clean checkout with `THREADS=8 SIGNOFF_JOBS=10` (route-5 and route-6) |
+| `make own-checks` | latency, four-state (RTL, synthesized and final netlists), scan shift, TopMetal2, the IHP against sky130 comparison on the synthesized and final netlists (`port-compare-final`), the kit comparison, the grid electromigration check (`em-check`, which reads the sign-off run's IR currents) and the spare check (`spares`) |
+| `make handoff` | the hand-off set in `build/handoff/`: database, GDS, netlists with and without supply pins, SPEF and Liberty at three corners, SDC of each mode, LEF abstract with antenna figures, the enhanced link's pin order and the spare list; it also runs `make liberty-arcs`, which holds every clock-to-output arc of the views within 5 ps of the routed delay |
 | `make integration-tables` | the generated tables of doc/integration.rst, from the hand-off set |
 | `make reference` | sky130 reference netlist `build/reference/dmap_sky130.v` |
 | `make kit-diff` | only the memory and clock-gate wrappers differ between kits |
+| `make frozen-start RELEASE_ODB=...` | rewrites signoff/release_1_0.def, the start of the sign-off frozen check, from a released final database |
 | `make model-check` | reference model self-test and the committed case |
 | `make function` | `signoff` on lock, design, bench, coverage and mutants |
 | `make ci` | what CI runs |
 
 `THREADS` (default 4) sets the thread count of every flow tool, and results
-repeat exactly only at one thread count. `SIGNOFF_JOBS` (default `THREADS`)
+repeat exactly only at one thread count. The stage stamps hold each stage's
+command line, so a build folder made with `THREADS=8` reruns every stage
+when made again with another count. `SIGNOFF_JOBS` (default `THREADS`)
 sets the cores of the sign-off run alone. `SIGNOFF_FLAGS=--release` runs the sign-off command at
 its release bars.
 
@@ -118,7 +143,8 @@ command, which is the project's sign-off.
   to 210 against 200. The sign-off antenna check, which reads the SRAMs'
   antenna areas from the kit's LEF, passed; the closing notes of the
   sign-off command allow up to 220 on that deck. On route-3, with a diode
-  placed by hand at every SRAM pin, the same deck marked nothing.
+  placed by hand at every SRAM pin, the same deck marked nothing. The deck was
+  not run on release 1.1.
 - The sign-off IR check feeds each rail over all 47 of its TopMetal1 pin
   shapes, which is more than a chip grid may give. The placement stage's
   estimate with three feed points a strap is in runs/route_4.rst. The
@@ -132,6 +158,19 @@ command, which is the project's sign-off.
   passes per window (doc/plan.rst, Throughput).
 - Two mutants of the default draw survive the bench (runs/index.rst): one is
   equivalent, the other has no effect at the ports. Draws 2 and 3 leave
-  five more, listed there.
+  five more. None of the six gained a test, since none changes a port in
+  functional use. That rests on side-by-side simulation against the
+  original RTL (tests/survivors/), and on a proof for 92 only.
 - The floorplan's `cell_*` pin pattern also matches `cell_clk` and
-  `cell_rst_n`, which leaves two empty pin slots on the west edge.
+  `cell_rst_n`, which leaves two empty pin slots on the west edge. Release
+  1.1 keeps them as released, since its pins are frozen to release 1.0's.
+- The abstract's `ANTENNAPARTIALMETALAREA` figures are not read by
+  OpenROAD's `check_antennas` at a top level, which judges only the gate and
+  diffusion areas (runs/lef_antenna_reading.rst). No other top-level
+  checker was tried.
+- The view stage's measured clock-to-output tables rely on OpenSTA's path
+  tag text and path iterator, and the three corners' view sessions share one
+  scratch SPEF name, so they must not run in parallel (`make -j`).
+- `global_connect` leaves `dont_touch` cells out, so the spares get their
+  supply pins only in the final stage, and the IR estimates of the earlier
+  stages leave their leakage out.
