@@ -121,10 +121,15 @@ signoff-dmap: final views timing
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-# what CI runs on every landing
-.PHONY: ci
-ci: model-check kit-diff latency function-ci four-state place check-floorplan scan-shift-placed early \
-	eco1-function eco1-early
+# what CI runs on every landing, CI_JOBS targets side by side (each tool at THREADS), each
+# target's output printed whole when it ends
+CI_JOBS ?= 3
+.PHONY: ci ci-checks
+ci:
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: model-check kit-diff latency function-ci four-state place check-floorplan scan-shift-placed \
+	early eco1-function eco1-early
 
 .PHONY: clean
 clean:

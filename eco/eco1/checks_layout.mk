@@ -2,7 +2,7 @@
 # They read the finished files and build nothing, so they run after eco1-layout and never
 # touch the release's folder.
 
-.PHONY: mask-diff view-flat strict-antenna
+.PHONY: mask-diff net-diff view-flat strict-antenna
 
 # Only metal and vias may differ from release 1.1's GDS.
 MASK_DIFF_REFERENCE ?= $(BUILD)/6_final.gds
@@ -11,6 +11,15 @@ MASK_DIFF_REPORT ?= $(ECO1)/reports/mask_diff.rpt
 mask-diff:
 	$(PYTHON_EXE) scripts/gds_layer_diff.py $(MASK_DIFF_REFERENCE) $(MASK_DIFF_CHANGED) \
 		--report $(MASK_DIFF_REPORT) --threads $(THREADS)
+
+# A reading: the nets whose routing differs from release 1.1's final DEF, by kind (clock nets,
+# the ECO's own nets, others). NET_DIFF_NEAR="X Y R" also names those within R um of a point.
+NET_DIFF_REPORT ?= $(ECO1)/reports/net_diff.rpt
+net-diff:
+	@mkdir -p $(dir $(NET_DIFF_REPORT))
+	python3 scripts/def_net_diff.py $(BUILD)/6_final.def $(ECO1)/6_final.def --list \
+		$(if $(NET_DIFF_NEAR),--near $(NET_DIFF_NEAR)) > $(NET_DIFF_REPORT)
+	head -1 $(NET_DIFF_REPORT)
 
 # Slow-corner slacks at three ports of a test top, with the block's view and flat.
 # BLOCK_DIR=build/dmap reads release 1.1.

@@ -137,9 +137,10 @@ content of its inputs changes.
 | `make eco1-layout` | ECO 1 in `build/dmap_eco1/`: the patched copy of the sources (`src/`), its synthesis, the ECO on release 1.1's final database (`6_eco1.odb`), then the release's final, GDS, view and timing stages |
 | `make own-checks-eco1` | every own check on the ECO level: the patched RTL and netlists, the ECO's final database and GDS, and the spare check with the used spares |
 | `make mask-diff`, `make view-flat`, `make strict-antenna` | the ECO's GDS against release 1.1's layer by layer; a test top timed with the slow view and flat; the kit's tightened antenna deck on the ECO's GDS (about 40 minutes) |
+| `make net-diff` | a reading: the nets whose routing in the ECO's final DEF differs from release 1.1's, as clock nets, the ECO's own nets and others (`NET_DIFF_NEAR="X Y R"` also names those near a point) |
 | `make model-check` | reference model self-test and the committed case |
 | `make function` | `signoff` on lock, design, bench, coverage and mutants |
-| `make ci` | what CI runs: the release's lock, design, bench and coverage, the flow through placement with its checks, and the ECO level's lock, design, bench, coverage, mutants and early run on its synthesized netlist. The release's mutants run in `make signoff` only, since its RTL is frozen and its result recorded |
+| `make ci` | what CI runs: the release's lock, design, bench and coverage, the flow through placement with its checks, and the ECO level's lock, design, bench, coverage, mutants and early run on its synthesized netlist, `CI_JOBS` (default 3) targets side by side. The release's mutants run in `make signoff` only, since its RTL is frozen and its result recorded |
 
 `THREADS` (default 4) sets the thread count of every flow tool, and results
 repeat exactly only at one thread count. The stage stamps hold each stage's
