@@ -28,7 +28,7 @@ read-to-LLR latency are those of release 1.1.
 The change is ECO 1, made on release 1.1's spare cells in metal alone
 (doc/plan.rst, Metal-only ECO 1). Layer by layer, the ECO's GDS differs from
 release 1.1's on Metal1 to Metal5 and Via1 to Via4 and nowhere else
-(``make mask-diff``, run eco1-dev)::
+(``make mask-diff``, run record-1.2)::
 
     mask-diff: metal layer Metal1.drawing (8/0) differs: 84 polygons, 1.109 um2
     mask-diff: metal layer Metal2.drawing (10/0) differs: 801 polygons, 1300.922 um2
@@ -70,7 +70,7 @@ views differ from release 1.1's as follows:
      - unchanged
 
 The views were read once against flat timing (``make view-flat``, run
-eco1-dev): a test top with a register at ``edec_llr_valid``,
+eco1-dev, whose views record-1.2 rebuilt the same): a test top with a register at ``edec_llr_valid``,
 ``cdec_llr_data[0]`` and ``edec_ext_data[0]``, timed at the slow corner with
 ``dmap_slow.lib`` and with the block's netlist and SPEF. The two outputs
 agree within 0.1 ps. At the input, the view's setup slack is 17.6 ps higher

@@ -182,6 +182,28 @@ the seven macros, and a final count leaves out fill.
      - 0 router; the same GDS layers as eco1-dev
      - 54,725 final
      - release_1_2.rst
+   * - eco1-reltrial
+     - the ECO level's sign-off at the release bars on eco1-fix's layout in
+       the development build (SIGNOFF PASS, 32 passed); a trial, not a
+       release
+     - +0.927
+     - 0
+     - +0.075
+     - 0
+     - 0 router, sign-off drc passed (main rules)
+     - 54,725 final
+     - release_1_2.rst
+   * - record-1.2
+     - ``make signoff`` with ``--record`` from an empty build folder in a
+       clean clone of 11e6446: release 1.1's flow, ECO 1, both levels'
+       sign-off (SIGNOFF PASS each) and own checks
+     - +0.948 (dmap), +0.927 (dmap_eco1)
+     - 0
+     - +0.075
+     - 0
+     - 0 router, sign-off drc passed (main rules)
+     - 54,725 final, the same DEFs as route-6's and eco1-fix's
+     - release_1_2.rst, signoff.csv
 
 Four records belong to no single run: planted_faults.rst shows each own check
 failing once on a planted fault, handoff_reading.rst reads the hand-off views

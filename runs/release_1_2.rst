@@ -4,8 +4,144 @@ Release 1.2: ECO 1 on release 1.1
 Release 1.2 is release 1.1's base layers with ECO 1 made in metal: an
 extrinsic field of -32 is written as prior 0 on both decoder links
 (doc/interface.rst, Erasure code; doc/plan.rst, Metal-only ECO 1). This
-record covers the runs made so far. The record run and the release run of
-release 1.2 have not been made, so release 1.2 is not signed off.
+record covers the runs made so far. The record run (record-1.2) rebuilt
+both levels from an empty build folder and gave SIGNOFF PASS on each; the
+release run at the release bars has not been made, so release 1.2 is not
+signed off.
+
+Record run (record-1.2)
+-----------------------
+
+A clean clone of commit 11e6446 beside the project, with its build folder a
+link to an empty folder, ran ``make signoff THREADS=8 SIGNOFF_JOBS=6``
+(sign-off with ``--record``) from 05:34 to 09:50, 4 hours 16 minutes; a
+sign-off trial and a CI trial ran beside it between its 20th and 85th
+minutes. The
+release's flow took 2 hours 13 minutes to its final, view and timing stages,
+the ECO stage 22 minutes (1,327 s), and the ECO level's final to timing
+stages 19 more. Release 1.1's sign-off started at 07:47, beside the ECO's
+stages, and the ECO level's at 08:29; each took 62 minutes, and each level's
+own checks followed it.
+
+Both levels' databases are the ones that the development build held. The
+release's final DEF is route-6's, line for line apart from its date lines,
+and the ECO's final DEF and final netlist are eco1-fix's; the ECO stage
+printed the same lines::
+
+    nets routed again: 146
+    antenna round 1: u_writeback/u_enh_link/beat_data\[39\], no jumper; Metal4 from the driver and Metal3 to spare_g109_nor2_1_0/B
+    antenna rounds: 1
+
+``scripts/gds_layer_diff.py`` found no layer that differs between this run's
+ECO GDS and eco1-fix's, the three Liberty views are the same text apart from
+their date lines, and ``make mask-diff`` in this run's checkout printed the
+nine metal and via layers of the table below and ``PASS no base layer
+differs, 9 metal layers differ``. The strict antenna run and the view-flat
+reading below were made on eco1-fix's files, and hold for this run's by that
+equality; they were not run again here.
+
+The sign-off command, release 1.1's level (``signoff run signoff/dmap.toml
+-j 6 --record``), from its report::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  structure    6 of 6 items passed, 63 s
+    PASS  equiv        6 of 6 items passed, 84 s
+    PASS  bench        15 of 15 items passed, 255 s
+    PASS  coverage     3 of 3 items passed, 257 s
+    PASS  placement    3 of 3 items passed, 496 s
+    PASS  crossings    9 of 9 items passed, 511 s
+    PASS  frozen       3 of 3 items passed, 518 s
+    PASS  grid         7 of 7 items passed, 725 s
+    PASS  antenna      1 of 1 items passed, 927 s
+    PASS  macros       11 of 11 items passed, 1175 s
+    PASS  parasitics   3 of 3 items passed, 1214 s
+    PASS  electrical   19 of 19 items passed, 1215 s
+    PASS  slack        39 of 39 items passed, 1423 s
+    PASS  corners      12 of 12 items passed, 1447 s
+    PASS  gatesim      22 of 22 items passed, 1474 s
+    PASS  exceptions   3 of 3 items passed, 1598 s
+    PASS  constrained  19 of 19 items passed, 1599 s
+    PASS  clocks       16 of 16 items passed, 1601 s
+    PASS  sdc          23 of 23 items passed, 1608 s
+    PASS  power        4 of 4 items passed, 1636 s
+    PASS  routing      6 of 6 items passed, 1752 s
+    PASS  ir           2 of 2 items passed, 2698 s
+    PASS  rtl          6 of 6 items passed, 2820 s
+    PASS  mutants      2 of 2 items passed, 2840 s
+    PASS  lvs          11 of 11 items passed, 3046 s
+    PASS  drc          3 of 3 items passed, 3694 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dmap: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO level (``signoff run signoff/dmap_eco1.toml -j 6 --record``)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    6 of 6 items passed, 67 s
+    PASS  faults       1 of 1 items passed, 204 s
+    PASS  equiv        6 of 6 items passed, 360 s
+    PASS  placement    3 of 3 items passed, 362 s
+    PASS  coverage     3 of 3 items passed, 403 s
+    PASS  crossings    9 of 9 items passed, 444 s
+    PASS  bench        16 of 16 items passed, 564 s
+    PASS  antenna      1 of 1 items passed, 583 s
+    PASS  frozen       6 of 6 items passed, 711 s
+    PASS  grid         7 of 7 items passed, 1001 s
+    PASS  parasitics   3 of 3 items passed, 1072 s
+    PASS  electrical   19 of 19 items passed, 1074 s
+    PASS  slack        39 of 39 items passed, 1258 s
+    PASS  corners      12 of 12 items passed, 1278 s
+    PASS  power        4 of 4 items passed, 1296 s
+    PASS  gatesim      24 of 24 items passed, 1360 s
+    PASS  constrained  19 of 19 items passed, 1419 s
+    PASS  clocks       16 of 16 items passed, 1419 s
+    PASS  exceptions   3 of 3 items passed, 1420 s
+    PASS  sdc          23 of 23 items passed, 1425 s
+    PASS  macros       11 of 11 items passed, 1438 s
+    PASS  routing      6 of 6 items passed, 1561 s
+    PASS  ir           2 of 2 items passed, 1692 s
+    PASS  rtl          6 of 6 items passed, 2458 s
+    PASS  mutants      2 of 2 items passed, 2504 s
+    PASS  lvs          11 of 11 items passed, 2706 s
+    PASS  drc          3 of 3 items passed, 3470 s
+    PASS  goals        6 of 6 items passed, 0 s
+            note: nets_rerouted = 177, with no bound
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dmap_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+The DRC check ran the kit's main rules only on both levels (its note: the
+kit's extra rules were not run in a design of over 10,000 cells, and density
+was not checked). Both runs rewrote their rows of runs/signoff.csv, and the
+file came out the same, byte for byte, as the one committed from eco1-dev
+and route-6: 14 figures for each level.
+
+Every own check that followed passed. Release 1.1's level::
+
+    latency: PASS (16200 beats a link, latency 13 to 13 cycles, limit 14, and the same at every wrapper port with the IHP and the sky130 wrappers)
+    KIT DIFF PASS
+    EM PASS: worst ratio 0.2018 of the DC limit (VSS (1301.56, 1228.50) to (1301.61, 1227.99), 0.0323 mA on 0.16 um)
+    four-state: PASS (RTL and netlist)
+    four-state: PASS (final netlist of build/dmap/6_final.odb)
+    scan-shift: PASS (build/dmap/6_final.odb, 8 chains, 490 to 699 flops, 256 bits compared on each)
+    port-compare: PASS (final netlist of build/dmap/6_final.odb, synthesized netlist build/dmap/1_synth.v, reference build/reference/dmap_sky130.v)
+    spares: PASS (818 spares as placed, outputs open, inputs tied)
+    topmetal2: PASS (no TopMetal2 shape, 0 TM2.bR violations)
+
+The ECO level::
+
+    latency: PASS (16200 beats a link, latency 13 to 13 cycles, limit 14, and the same at every wrapper port with the IHP and the sky130 wrappers, sources in build/dmap_eco1/src)
+    KIT DIFF PASS
+    EM PASS: worst ratio 0.2018 of the DC limit (VSS (1301.56, 1228.50) to (1301.61, 1227.99), 0.0323 mA on 0.16 um)
+    four-state: PASS (RTL and netlist, sources in build/dmap_eco1/src)
+    four-state: PASS (final netlist of build/dmap_eco1/6_final.odb)
+    scan-shift: PASS (build/dmap_eco1/6_final.odb, 8 chains, 490 to 699 flops, 256 bits compared on each)
+    spares: PASS (818 spares as placed, 50 used with driven inputs and a load, 768 free with outputs open and inputs tied)
+    topmetal2: PASS (no TopMetal2 shape, 0 TM2.bR violations)
+    port-compare: PASS (final netlist of build/dmap_eco1/6_final.odb, synthesized netlist build/dmap_eco1/1_synth.v, reference build/dmap_eco1/reference/dmap_sky130.v)
 
 Rebuild of release 1.1 (rebuild-1.1)
 ------------------------------------
@@ -173,15 +309,41 @@ The four cell goals passed (0 added, 0 removed, 0 resized, 0 moved); the two
 goals that need the bench and the layout were not measured by this partial
 run. The rest of the sign-off was not run again on the mended layout.
 
+Release bars on the development build (eco1-reltrial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To learn before the release run whether the ECO level meets the release bars,
+and whether the project's own rows in signoff/pending (view-flat,
+strict-antenna) count as open there, ``signoff run signoff/dmap_eco1.toml
+--release -j 6 --out build/signoff/eco1_reltrial`` ran in the development
+build on eco1-fix's layout (65 minutes, beside the record run)::
+
+    PASS  drc          3 of 3 items passed, 3666 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 228 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dmap_eco1: 32 passed; not applicable: rebuilt, levels
+
+Every check passed, frozen, goals (0 cells added, removed, resized or moved),
+equiv, rtl, lvs, drc and record among them, and the own rows did not count
+as open. This is a development run on a copied build: it does not sign
+release 1.2 off.
+
 Before and after
 ----------------
+
+From record-1.2's two sign-off reports. Every figure of the table is the
+same in route-6's and eco1-dev's reports; of all the figures in the reports,
+only the bench's run time and eco1-dev's ``cells_removed`` (6, then 0)
+differ:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1 (route-6)
-     - ECO 1 (eco1-dev)
+     - release 1.1 (record-1.2, as route-6)
+     - ECO 1 (record-1.2, as eco1-dev)
    * - cells without fill
      - 54,725
      - 54,725
@@ -209,16 +371,38 @@ Before and after
    * - grid electromigration, worst ratio to the DC limit
      - 0.202
      - 0.202
-   * - routed wire length (router's log)
+   * - routed wire length
      - 3,083,706 um
      - 3,108,983 um
    * - vias
      - 361,620
      - 362,066
 
-The func setup slack at the slow corner fell by 21 ps. The paths through
-the patch had over 7 ns of slack in release 1.1, and the router also moved
-wires of neighbouring nets, but the worst path of eco1-dev was not traced.
+The func setup slack at the slow corner fell by 21 ps. The worst path is the
+same in both runs, ``edec_llr_ready`` through ``input14937`` and
+``u_demap/enhanced_queue/_0587_`` (NAND2) to
+``u_demap/enhanced_queue/reserved[3]``. On its data path the sign-off setup
+reports of the two runs differ in these lines (the launch clock path moved by
+0.4 ps at most)::
+
+    release 1.1   input14937/X     48.8656 fF   0.3145 ns
+    ECO 1         input14937/X     49.4229 fF   0.3169 ns
+    release 1.1   _0587_/Y         72.6493 fF   0.7249 ns
+    ECO 1         _0587_/Y         74.4554 fF   0.7395 ns
+
+The wiring of those two nets (``net14936`` and
+``u_demap/enhanced_queue/_0114_``) is the same text in both final DEFs, so the
+1.8 fF came from neighbours that the ECO's detailed route laid anew. ``make
+net-diff NET_DIFF_NEAR="3391.2 1262.5 40"`` (scripts/def_net_diff.py, on the
+release's and the ECO's final DEF) finds 178 nets whose routing differs: the
+50 new nets of the patch, 20 clock nets and 108 others. Within 40 um of the
+NAND2 lie the ECO's net ``eco1_u_enh_link_f6_high`` (9 um), three clock nets
+of the enhanced queue's spare entries (21 to 31 um) and
+``u_writeback/u_enh_link/beat_data[38]`` (26 um). Which of them adds the
+capacitance was not measured net by net. The 20 clock nets were not touched by
+the ECO script; the router moved them, in metal. The frozen check's
+clock_tree item passed, and hold at both corners is unchanged to the
+picosecond.
 
 Other readings
 --------------
@@ -287,9 +471,10 @@ come with release 1.1's routing, and the ECO added none.
 Not run yet
 -----------
 
-- The record run: ``make signoff THREADS=8 SIGNOFF_JOBS=...`` with
-  ``--record`` from an empty build folder, which rebuilds release 1.1, makes
-  ECO 1 and signs off both levels.
 - The release run: ``make signoff`` with ``SIGNOFF_FLAGS=--release`` in a
-  clean checkout of the release commit, with an empty build folder.
+  clean checkout of the release commit, with an empty build folder. Only a
+  trial of the ECO level at the release bars on the development build
+  (eco1-reltrial above) has been made.
 - The kit's extra DRC rules and density rules, as for release 1.1.
+- The strict antenna deck and the view-flat reading on record-1.2's own
+  files (they ran on eco1-fix's, whose GDS and views are the same).

@@ -8,9 +8,11 @@
 MASK_DIFF_REFERENCE ?= $(BUILD)/6_final.gds
 MASK_DIFF_CHANGED ?= $(ECO1)/6_final.gds
 MASK_DIFF_REPORT ?= $(ECO1)/reports/mask_diff.rpt
+# The comparison takes one to four threads.
+MASK_DIFF_THREADS ?= $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
 mask-diff:
 	$(PYTHON_EXE) scripts/gds_layer_diff.py $(MASK_DIFF_REFERENCE) $(MASK_DIFF_CHANGED) \
-		--report $(MASK_DIFF_REPORT) --threads $(THREADS)
+		--report $(MASK_DIFF_REPORT) --threads $(MASK_DIFF_THREADS)
 
 # A reading: the nets whose routing differs from release 1.1's final DEF, by kind (clock nets,
 # the ECO's own nets, others). NET_DIFF_NEAR="X Y R" also names those within R um of a point.

@@ -15,31 +15,30 @@ The picture is the routed design of run route-6 (runs/index.rst), drawn
 from its final DEF by flow/layout_image.py: window memories west, enhanced
 priors east, core priors in the south row, logic in the central band.
 
-**Release 1.2 (ECO 1): built, not yet signed off.** Release 1.2 is release
-1.1's base layers with ECO 1 made in metal. An extrinsic field of -32 on
-either decoder link is the decoders' erasure code and is now written as
-prior 0; every other value is clipped to -7 .. 7 as before, and release 1.1
-clips -32 to -7 (doc/interface.rst, Erasure code). The ECO maps the new
-logic onto 50 of release 1.1's 818 spare cells and routes 146 nets again
-(doc/plan.rst, Metal-only ECO 1; runs/eco1.png marks the used spares). Its GDS differs from release 1.1's on
-Metal1 to Metal5 and Via1 to Via4 only. The ECO level `dmap_eco1`
-(signoff/dmap_eco1.toml) holds it to release 1.1's final database as make
-rebuilds it: ports, pins, pin order, outline, clock tree and base layers,
-and its goals allow no cell added, removed, resized or moved. Its development sign-off (run eco1-dev, on a
-copy of release 1.1's build) passed 30 checks, frozen, equiv, rtl, drc and
-lvs among them, and failed the goal `cells_removed` with 6: the ECO script
-had also removed the output nets of six tie cells that lost every load, and
-the frozen check counted those cells as removed. The script now keeps those
-nets, and a rerun of frozen, goals, structure and equiv on the mended layout
-(eco1-fix) gave 0 cells added, removed, resized or moved, with the same
-masks. Every own check of the ECO level passed in eco1-dev. The record
-run from an empty build folder and the release run from a clean checkout
-with an empty build folder have not been made yet, so release 1.1 stays the
-signed-off release. runs/release_1_2.rst has the runs so far.
+**Release 1.2 (ECO 1): record run passed, release run not yet made.**
+Release 1.2 is release 1.1's base layers with ECO 1 made in metal. An
+extrinsic field of -32 on either decoder link is the decoders' erasure code
+and is now written as prior 0; every other value is clipped to -7 .. 7 as
+before, and release 1.1 clips -32 to -7 (doc/interface.rst, Erasure code).
+The ECO maps the new logic onto 50 of release 1.1's 818 spare cells and
+routes 146 nets again (doc/plan.rst, Metal-only ECO 1; runs/eco1.png marks
+the used spares). Its GDS differs from release 1.1's on Metal1 to Metal5
+and Via1 to Via4 only. The ECO level `dmap_eco1` (signoff/dmap_eco1.toml)
+holds it to release 1.1's final database as make rebuilds it: ports, pins,
+pin order, outline, clock tree and base layers, and its goals allow no cell
+added, removed, resized or moved. The record run (record-1.2, commit
+11e6446) was `make signoff THREADS=8 SIGNOFF_JOBS=6` from an empty build
+folder in a clean clone: it rebuilt release 1.1's database, made the ECO and
+gave SIGNOFF PASS on both levels, `dmap` with 30 checks passed and
+`dmap_eco1` with 31 (frozen, goals, equiv, rtl, lvs and drc among them),
+and every own check of both levels passed (runs/release_1_2.rst). The
+release run at the release bars, from a clean checkout of the release
+commit with an empty build folder, has not been made, so release 1.1 stays
+the signed-off release.
 
-| figure | release 1.1 (route-6) | ECO 1 (eco1-dev) |
+| figure | release 1.1 (route-6, again in record-1.2) | ECO 1 (record-1.2) |
 |---|---|---|
-| cells without fill | 54,725 | 54,725 (none added, removed, resized or moved in eco1-fix) |
+| cells without fill | 54,725 | 54,725 (none added, removed, resized or moved) |
 | spare cells free | 818 | 768 (50 used: 20 `nor2_1`, ten each of `nand2_1`, `mux2_1`, `a21o_1`) |
 | nets rerouted (sign-off frozen check) | not applicable | 177 (146 by the script, the rest moved by the router) |
 | setup WNS, func, slow / fast corner | +0.948 / +2.594 ns | +0.927 / +2.587 ns |
@@ -172,15 +171,15 @@ command, which is the project's sign-off.
 
 ## Known gaps
 
-- Release 1.2 is not signed off. Its record run (`make signoff` from an
-  empty build folder) and its release run (the release bars, a clean checkout
-  and an empty build folder) have not been made. The ECO level's sign-off
-  so far ran in a development build whose release databases were copied
-  from release 1.1's build (run eco1-dev, runs/release_1_2.rst), and
-  runs/signoff.csv holds that run's `dmap_eco1` figures.
+- Release 1.2 is not signed off: its release run (the release bars, a
+  clean checkout of the release commit and an empty build folder) has not
+  been made. Its record run passed on both levels. A trial of the ECO level
+  at the release bars on the development build (eco1-reltrial) gave SIGNOFF
+  PASS with the project's own rows in signoff/pending.
 - `make signoff` runs the two levels' sign-off side by side, and both write
-  their rows of runs/signoff.csv with `--record`. Their ends lie about half
-  an hour apart, but nothing in the command orders the two writes.
+  their rows of runs/signoff.csv with `--record`. Their ends lay 42 minutes
+  apart in record-1.2, and the file held both levels' rows after it, but
+  nothing in the command orders the two writes.
 - The view against flat reading (`make view-flat`, tests/view_flat/) fails
   on the one input path, in release 1.1 and in ECO 1 alike: the slow view's
   setup check on `edec_ext_data[0]` is 17.6 ps optimistic and its hold check
@@ -197,8 +196,7 @@ command, which is the project's sign-off.
   under their pins, where route-4's run found gates at 201 to 210; the
   sign-off antenna check passed. The same deck on release 1.1's GDS marks the
   same twelve gates at the same ratios, so they come with release 1.1's
-  routing and not with the ECO. The miss stands in signoff/pending. Whether release
-  1.1 shows the same was not settled in this session (runs/release_1_2.rst).
+  routing and not with the ECO. The miss stands in signoff/pending.
 - ECO 1's enhanced-link fields take spares up to 428 um from their
   registers, because only four NOR2 gates stand within 100 um of them
   (doc/plan.rst, Metal-only ECO 1). One rerouted net broke the antenna rule
@@ -217,8 +215,8 @@ command, which is the project's sign-off.
   to 210 against 200. The sign-off antenna check, which reads the SRAMs'
   antenna areas from the kit's LEF, passed; the closing notes of the
   sign-off command allow up to 220 on that deck. On route-3, with a diode
-  placed by hand at every SRAM pin, the same deck marked nothing. The deck was
-  not run on release 1.1.
+  placed by hand at every SRAM pin, the same deck marked nothing. On release
+  1.1's GDS it marks the twelve gates of the item above.
 - The sign-off IR check feeds each rail over all 47 of its TopMetal1 pin
   shapes, which is more than a chip grid may give. The placement stage's
   estimate with three feed points a strap is in runs/route_4.rst. The
