@@ -401,8 +401,9 @@ of the enhanced queue's spare entries (21 to 31 um) and
 ``u_writeback/u_enh_link/beat_data[38]`` (26 um). In record-1.2's sign-off
 SPEF at the slow corner, the two nets' total capacitance rose from 57.75 to
 59.36 fF (``_0114_``) and from 23.22 to 23.72 fF (``net14936``), while their
-coupling entries to named nets, each under 1 fF, stayed the same; the rise
-is in the capacitance that the extraction lumps to ground. Which neighbour
+coupling entries to named nets summed to the same 2.13 and 2.47 fF in both
+files; the rise is in the capacitance that the extraction writes to
+ground. Which neighbour
 adds it was not measured net by net. The 20 clock nets were not touched by
 the ECO script; the router moved them, in metal. The frozen check's
 clock_tree item passed, and hold at both corners is unchanged to the
