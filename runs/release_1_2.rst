@@ -38,8 +38,9 @@ their date lines, and ``make mask-diff`` in this run's checkout printed the
 nine metal and via layers of the table below and ``PASS no base layer
 differs, 9 metal layers differ``. ``make view-flat`` in this run's checkout
 (22 s) printed the same table as on eco1-fix's files below, and the same
-FAIL. The strict antenna run below was made on eco1-fix's GDS, and holds for
-this run's by that equality; it was not run again here.
+FAIL. ``make strict-antenna THREADS=6`` on this run's ECO GDS (40 minutes)
+printed the same table as the run on eco1-fix's GDS below, line for line, and
+the same FAIL.
 
 The sign-off command, release 1.1's level (``signoff run signoff/dmap.toml
 -j 6 --record``), from its report::
@@ -482,5 +483,3 @@ Not run yet
   trial of the ECO level at the release bars on the development build
   (eco1-reltrial above) has been made.
 - The kit's extra DRC rules and density rules, as for release 1.1.
-- The strict antenna deck on record-1.2's own GDS (it ran on eco1-fix's,
-  which has the same layers).
