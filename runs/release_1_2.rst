@@ -411,6 +411,24 @@ the ECO script; the router moved them, in metal. The frozen check's
 clock_tree item passed, and hold at both corners is unchanged to the
 picosecond.
 
+``make clock-diff`` (scripts/clock_pin_dump.tcl and scripts/clock_pin_diff.py)
+then read every register's and SRAM's clock latency in both levels, from each
+level's view parasitics in the functional mode, one session a level. On the
+development build (the same final DEFs as record-1.2) it printed::
+
+    fast  cell_clk    491 pins  spread 0.0138 -> 0.0138 ns  change +0.0000 to +0.0000 ns  0 pins changed by 0.5 ps or more
+    fast  core_clk   4935 pins  spread 0.4779 -> 0.4779 ns  change -0.0015 to +0.0036 ns  487 pins changed by 0.5 ps or more
+    slow  cell_clk    491 pins  spread 0.0149 -> 0.0149 ns  change +0.0000 to +0.0000 ns  0 pins changed by 0.5 ps or more
+    slow  core_clk   4935 pins  spread 1.0617 -> 1.0624 ns  change -0.0037 to +0.0038 ns  838 pins changed by 0.5 ps or more
+
+So the router's moves of the 20 clock nets shift no clock pin by more than
+3.8 ps; the largest changes, +3.8 ps slow and +3.6 ps fast, are at the
+``held_priors_i`` registers of ``u_demap`` distribution group 0. The core_clk
+rows count the seven SRAM clock pins with the registers, so their spread is
+the SRAMs' lead over the registers as well as the registers' skew. The
+script was seen to fail on a line without a latency and on two files with
+different pins.
+
 Other readings
 --------------
 

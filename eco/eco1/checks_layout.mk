@@ -2,7 +2,7 @@
 # They read the finished files and build nothing, so they run after eco1-layout and never
 # touch the release's folder.
 
-.PHONY: mask-diff net-diff view-flat strict-antenna
+.PHONY: mask-diff net-diff clock-diff view-flat strict-antenna
 
 # Only metal and vias may differ from release 1.1's GDS.
 MASK_DIFF_REFERENCE ?= $(BUILD)/6_final.gds
@@ -22,6 +22,19 @@ net-diff:
 	python3 scripts/def_net_diff.py $(BUILD)/6_final.def $(ECO1)/6_final.def --list \
 		$(if $(NET_DIFF_NEAR),--near $(NET_DIFF_NEAR)) > $(NET_DIFF_REPORT)
 	head -1 $(NET_DIFF_REPORT)
+
+# A reading: every register's and SRAM's clock latency in the ECO against release 1.1, at the
+# slow and fast corners, from each level's view parasitics in the functional mode.
+CLOCK_DIFF_REPORT ?= $(ECO1)/reports/clock_diff.rpt
+clock-diff:
+	@mkdir -p $(ECO1)/clock_diff
+	for level in $(BUILD) $(ECO1); do \
+		env BUILD_DIR=$$level OUT=$(ECO1)/clock_diff/$$(basename $$level).tsv THREADS=1 \
+			$(OPENROAD) -log $(ECO1)/clock_diff/$$(basename $$level).log scripts/clock_pin_dump.tcl || exit 1; \
+	done
+	python3 scripts/clock_pin_diff.py $(ECO1)/clock_diff/$(notdir $(BUILD)).tsv \
+		$(ECO1)/clock_diff/$(notdir $(ECO1)).tsv > $(CLOCK_DIFF_REPORT)
+	grep -v '^      ' $(CLOCK_DIFF_REPORT)
 
 # Slow-corner slacks at three ports of a test top, with the block's view and flat.
 # BLOCK_DIR=build/dmap reads release 1.1.

@@ -137,6 +137,7 @@ content of its inputs changes.
 | `make own-checks-eco1` | every own check on the ECO level: the patched RTL and netlists, the ECO's final database and GDS, and the spare check with the used spares |
 | `make mask-diff`, `make view-flat`, `make strict-antenna` | the ECO's GDS against release 1.1's layer by layer; a test top timed with the slow view and flat; the kit's tightened antenna deck on the ECO's GDS (about 40 minutes) |
 | `make net-diff` | a reading: the nets whose routing in the ECO's final DEF differs from release 1.1's, as clock nets, the ECO's own nets and others (`NET_DIFF_NEAR="X Y R"` also names those near a point) |
+| `make clock-diff` | a reading: every register's and SRAM's clock latency in the ECO against release 1.1, slow and fast, from the view parasitics (`build/dmap_eco1/reports/clock_diff.rpt`) |
 | `make model-check` | reference model self-test and the committed case |
 | `make function` | `signoff` on lock, design, bench, coverage and mutants |
 | `make ci` | what CI runs: the release's lock, design, bench and coverage, the flow through placement with its checks, and the ECO level's lock, design, bench, coverage, mutants and early run on its synthesized netlist, `CI_JOBS` (default 3) targets side by side. The release's mutants run in `make signoff` only, since its RTL is frozen and its result recorded |
