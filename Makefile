@@ -26,7 +26,8 @@ include flow/handoff.mk
 # own checks of the targets that signoff does not measure
 .PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare port-compare-final em-check spares frozen-start
 
-own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare-final kit-diff em-check spares
+own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare-final kit-diff em-check spares \
+	view-flat-dmap
 
 # read-to-LLR latency of the RTL, limit 14 cycles
 latency:

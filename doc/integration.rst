@@ -69,15 +69,19 @@ views differ from release 1.1's as follows:
    * - ``dmap.lef``, ``dmap_edec_pins.txt``
      - unchanged
 
-The views were read once against flat timing (``make view-flat``, run
-eco1-dev, whose views record-1.2 rebuilt the same): a test top with a register at ``edec_llr_valid``,
-``cdec_llr_data[0]`` and ``edec_ext_data[0]``, timed at the slow corner with
-``dmap_slow.lib`` and with the block's netlist and SPEF. The two outputs
-agree within 0.1 ps. At the input, the view's setup slack is 17.6 ps higher
-and its hold slack 21.5 ps lower than the flat reading, the same in release
-1.1. The view takes its input checks at an ideal edge at the pin, so it
-leaves out the slew of the top's driver. Keep 25 ps of margin on input setup
-at the top level until the views carry slew-dependent checks.
+The views were read against flat timing (``make view-flat``): a test top
+with a register at ``edec_llr_valid``, ``cdec_llr_data[0]`` and
+``edec_ext_data[0]``, timed with ``dmap_slow.lib`` and ``dmap_fast.lib`` and
+with the block's netlist and SPEF of the same corner. The two outputs agree
+within 0.1 ps. Release 1.2's views, like release 1.1's, take their input
+checks at an ideal edge at the pin, so they leave out the slew of the top's
+driver: at the input, the view's setup slack is 17.6 ps higher and its hold
+slack 21.5 ps lower than the flat reading at the slow corner, and 6.5 ps
+each way at the fast corner. With those views, keep 25 ps of margin on
+input setup at the top level; their hold is on the safe side. The view stage
+after release 1.2 writes each input check as a table over the pin's
+transition, and its views agree with the flat reading within 1.1 ps on that
+path at both corners (runs/view_inputs.rst, run view-inputs).
 
 Changes in release 1.1
 ----------------------

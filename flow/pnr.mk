@@ -82,6 +82,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
 		bash -c 'set -o pipefail; klayout -zz -r flow/stream.py -rd build_dir=$(BUILD) 2>&1 | tee $(BUILD)/logs/6_gds.log'
 
 # One session for each corner: with several loaded, the fast view takes the slow clock-to-output.
+# The corners share a scratch parasitics file, so they run one after another, as ECO 1's do.
+$(BUILD)/views/dmap_typ.lib: $(BUILD)/views/dmap_slow.lib
+$(BUILD)/views/dmap_fast.lib: $(BUILD)/views/dmap_typ.lib
 $(BUILD)/views/dmap_%.lib: $(BUILD)/6_final.odb FORCE
 	$(STAGE) views_$* $@ flow/views.tcl $(SESSION) $(BUILD)/6_final.odb $(CONSTRAINTS) -- \
 		env CORNER=$* $(OPENROAD) -log $(BUILD)/logs/6_views_$*.log flow/views.tcl

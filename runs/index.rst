@@ -211,6 +211,10 @@ of route-4 against its database, lef_antenna_reading.rst reads three pins of
 the abstract with antenna figures against route-4's database, and
 liberty_arcs.rst finds the cause of the high clock-to-output arcs and reads
 every arc of the fixed views against route-4's routed timing.
+view_inputs.rst records run view-inputs, which rebuilt only the views of the
+development build (route-6 and eco1-fix databases) with input checks
+measured at seven transitions, and the view against flat reading of both
+levels at the slow and fast corners.
 
 Mutant survivors of the bench, from the mutant check on the RTL and bench of
 release 1.0 (the bench is unchanged since):

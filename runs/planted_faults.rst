@@ -113,6 +113,11 @@ an unchanged copy passed. A simulation that stops early was not planted.
        ``spare_g002_nor2_1_0/A is on planted_load, which no tie cell drives``,
        then ``spares: FAIL (3 problems)``; the unplanted copy against itself
        gave ``spares: PASS (823 spares as placed, outputs open, inputs tied)``
+   * - view against flat (``make view-flat``)
+     - no planted copy: record-1.2's ECO views, whose input checks are
+       scalars taken at an ideal edge (runs/view_inputs.rst)
+     - ``BLOCK_DIR=$RECORD/dmap_eco1 tests/view_flat/run.sh``, with ``$RECORD`` record-1.2's build folder
+     - ``view-flat: FAIL 4 of 12 slacks differ by more than 5.0 ps (worst 21.5 ps)``
 
 Floorplan check
 ---------------

@@ -9,7 +9,7 @@ ECO1_IR_DIR := build/signoff/dmap_eco1/ir
 	port-compare-eco1 port-compare-final-eco1 kit-diff-eco1 em-check-eco1 spares-eco1
 
 own-checks-eco1: latency-eco1 four-state-eco1 four-state-final-eco1 scan-shift-eco1 topmetal2-eco1 \
-	port-compare-final-eco1 kit-diff-eco1 em-check-eco1 spares-eco1
+	port-compare-final-eco1 kit-diff-eco1 em-check-eco1 spares-eco1 view-flat
 
 # read-to-LLR latency of the patched RTL
 latency-eco1: $(ECO1)/design.json

@@ -2,7 +2,7 @@
 # They read the finished files and build nothing, so they run after eco1-layout and never
 # touch the release's folder.
 
-.PHONY: mask-diff net-diff clock-diff view-flat strict-antenna
+.PHONY: mask-diff net-diff clock-diff view-flat view-flat-dmap strict-antenna
 
 # Only metal and vias may differ from release 1.1's GDS.
 MASK_DIFF_REFERENCE ?= $(BUILD)/6_final.gds
@@ -36,11 +36,13 @@ clock-diff:
 		$(ECO1)/clock_diff/$(notdir $(ECO1)).tsv > $(CLOCK_DIFF_REPORT)
 	grep -v '^      ' $(CLOCK_DIFF_REPORT)
 
-# Slow-corner slacks at three ports of a test top, with the block's view and flat.
-# BLOCK_DIR=build/dmap reads release 1.1.
+# Slacks at three ports of a test top at the slow and fast corners, with the block's view and
+# flat. view-flat reads the ECO's views, view-flat-dmap release 1.1's (or BLOCK_DIR's).
 BLOCK_DIR ?= $(ECO1)
 view-flat:
 	BLOCK_DIR=$(BLOCK_DIR) tests/view_flat/run.sh
+view-flat-dmap:
+	BLOCK_DIR=$(BUILD) tests/view_flat/run.sh
 
 # The kit's antenna deck, tightened as the sign-off help for ihp-sg13g2 gives it, in a run-time
 # copy. The help's sed line must change exactly four lines of the kit's deck, or the run would

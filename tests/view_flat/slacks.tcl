@@ -1,14 +1,15 @@
-# Slow-corner slacks of the test top, with dmap as its Liberty view (READING=view) or flat
+# Slacks of the test top at one corner (CORNER), with dmap as its Liberty view (READING=view) or flat
 source flow/kit.tcl
 load_kit ihp
 
 set block_dir $::env(BLOCK_DIR)
 set reading $::env(READING)
+set corner $::env(CORNER)
 set out $::env(VIEW_FLAT_OUT)
 if {$reading ni {view flat}} {
     error "view-flat: READING must be view or flat, not $reading"
 }
-set view $block_dir/views/dmap_slow.lib
+set view $block_dir/views/dmap_$corner.lib
 set netlist $block_dir/6_final.v
 set spef $::env(BLOCK_SPEF)
 foreach file [expr {$reading eq "view" ? [list $view] : [list $netlist $spef]}] {
@@ -18,7 +19,7 @@ foreach file [expr {$reading eq "view" ? [list $view] : [list $netlist $spef]}] 
 }
 
 # cells, then the block as one cell or as its netlist with the SRAMs
-set cell_liberty [platform_liberty slow]
+set cell_liberty [platform_liberty $corner]
 read_liberty $cell_liberty
 if {$reading eq "view"} {
     read_liberty $view
@@ -35,7 +36,7 @@ link_design view_flat_top
 # The test top has no layout, so its nets carry no parasitics. OpenSTA joins a block's
 # port net to the top net at the hierarchical pin only when the top net has parasitics
 # of its own and is read first, so each top net is written as a network of 0 ohm.
-set top_spef $out/top_$reading.spef
+set top_spef $out/top_${reading}_$corner.spef
 set handle [open $top_spef w]
 puts $handle "*SPEF \"ieee 1481-1999\"
 *DESIGN \"view_flat_top\"
@@ -92,7 +93,7 @@ source tests/view_flat/view_flat_top.sdc
 
 # Slacks
 # The view is written without derate, so neither reading has one.
-set handle [open $out/slacks_$reading.txt w]
+set handle [open $out/slacks_${reading}_$corner.txt w]
 foreach {path pin} {
     enhanced_output u_dmap/edec_llr_valid
     core_output u_dmap/cdec_llr_data[0]

@@ -127,15 +127,15 @@ content of its inputs changes.
 | `make cts`, `make groute`, `make route`, `make eco`, `make fanout`, `make final` | `5_cts.odb` to `6_final.odb`, `6_final.v` and `6_final.gds`; `make fanout` splits drivers that antenna diodes took over the fanout limit |
 | `make views`, `make timing` | Liberty views at three corners and the LEF abstract in `build/dmap/views/`, routed timing reports by mode |
 | `make signoff` | the release's flow, then ECO 1, then `signoff` on both levels side by side (with `--record`, so both levels' rows of `runs/signoff.csv` are rewritten), each followed by its own checks |
-| `make own-checks` | latency, four-state (RTL, synthesized and final netlists), scan shift, TopMetal2, the IHP against sky130 comparison on the synthesized and final netlists (`port-compare-final`), the kit comparison, the grid electromigration check (`em-check`, which reads the sign-off run's IR currents) and the spare check (`spares`) |
+| `make own-checks` | latency, four-state (RTL, synthesized and final netlists), scan shift, TopMetal2, the IHP against sky130 comparison on the synthesized and final netlists (`port-compare-final`), the kit comparison, the grid electromigration check (`em-check`, which reads the sign-off run's IR currents), the spare check (`spares`) and the view against flat reading (`view-flat-dmap`) |
 | `make handoff` | the hand-off set of release 1.2 (the ECO's database; `HANDOFF_BUILD=build/dmap HANDOFF_SPARES=spares` gives release 1.1's) in `build/handoff/`: database, GDS, netlists with and without supply pins, SPEF and Liberty at three corners, SDC of each mode, LEF abstract with antenna figures, the enhanced link's pin order and the spare list; it also runs `make liberty-arcs`, which holds every clock-to-output arc of the views within 5 ps of the routed delay |
 | `make integration-tables` | the generated tables of doc/integration.rst, from the hand-off set |
 | `make reference` | sky130 reference netlist `build/reference/dmap_sky130.v` |
 | `make kit-diff` | only the memory and clock-gate wrappers differ between kits |
 | `make frozen-start RELEASE_ODB=...` | rewrites signoff/release_1_0.def, the start of the sign-off frozen check, from a released final database |
 | `make eco1-layout` | ECO 1 in `build/dmap_eco1/`: the patched copy of the sources (`src/`), its synthesis, the ECO on release 1.1's final database (`6_eco1.odb`), then the release's final, GDS, view and timing stages |
-| `make own-checks-eco1` | every own check on the ECO level: the patched RTL and netlists, the ECO's final database and GDS, and the spare check with the used spares |
-| `make mask-diff`, `make view-flat`, `make strict-antenna` | the ECO's GDS against release 1.1's layer by layer; a test top timed with the slow view and flat; the kit's tightened antenna deck on the ECO's GDS (about 40 minutes) |
+| `make own-checks-eco1` | every own check on the ECO level: the patched RTL and netlists, the ECO's final database and GDS, the spare check with the used spares, and the view against flat reading (`view-flat`) |
+| `make mask-diff`, `make view-flat`, `make strict-antenna` | the ECO's GDS against release 1.1's layer by layer; a test top timed with the slow and fast views and flat (`make view-flat-dmap` reads release 1.1's level; both are own checks); the kit's tightened antenna deck on the ECO's GDS (about 40 minutes) |
 | `make net-diff` | a reading: the nets whose routing in the ECO's final DEF differs from release 1.1's, as clock nets, the ECO's own nets and others (`NET_DIFF_NEAR="X Y R"` also names those near a point) |
 | `make clock-diff` | a reading: every register's and SRAM's clock latency in the ECO against release 1.1, slow and fast, from the view parasitics (`build/dmap_eco1/reports/clock_diff.rpt`) |
 | `make model-check` | reference model self-test and the committed case |
@@ -181,14 +181,18 @@ command, which is the project's sign-off.
   their rows of runs/signoff.csv with `--record`. Their ends lay 42 minutes
   apart in record-1.2, and the file held both levels' rows after it, but
   nothing in the command orders the two writes.
-- The view against flat reading (`make view-flat`, tests/view_flat/) fails
-  on the one input path, in release 1.1 and in ECO 1 alike: the slow view's
-  setup check on `edec_ext_data[0]` is 17.6 ps optimistic and its hold check
-  21.5 ps pessimistic against the flat netlist with SPEF, over a limit of
-  5 ps. Both output paths agree within 0.1 ps. The view stage takes each
-  input check at an ideal edge at the pin, with no driving cell, so the view
-  leaves out the slew that a driving register gives. The miss stands in
-  signoff/pending, and doc/integration.rst asks the top level for the margin.
+- Release 1.2's views, made before the view stage's input tables, fail the
+  view against flat reading (`make view-flat`, tests/view_flat/) on the one
+  input path: the slow view's setup check on `edec_ext_data[0]` is 17.6 ps
+  optimistic and its hold check 21.5 ps pessimistic against the flat netlist
+  with SPEF, and the fast view 6.5 ps each way, over a limit of 5 ps.
+  doc/integration.rst asks the top level for the margin with that set. The
+  view stage now writes each input check as a table over the pin's
+  transition; its views pass the reading on both levels at both corners
+  (worst 1.1 ps, run view-inputs, runs/view_inputs.rst), and `make signoff`
+  runs it as an own check of each level. Only one input is read against
+  flat timing, and `scan_en`'s hold against `cell_clk` keeps its scalar,
+  since the constraints false-path it.
 - The kit's tightened antenna deck (`make strict-antenna`, about 45
   minutes) marks four gates on the ECO's GDS above the 220 that the
   sign-off command's closing notes let stand (222.1 to 227.0 against 200,
@@ -243,7 +247,10 @@ command, which is the project's sign-off.
   checker was tried.
 - The view stage's measured clock-to-output tables rely on OpenSTA's path
   tag text and path iterator, and the three corners' view sessions share one
-  scratch SPEF name, so they must not run in parallel (`make -j`).
+  scratch SPEF name, so make runs them one after another at both levels
+  (release 1.1's level got that order only after release 1.2's release run;
+  before it, `make -j` could run two at once). The input tables rely on
+  `find_timing_paths` with a clock as `-to`.
 - `global_connect` leaves `dont_touch` cells out, so the spares get their
   supply pins only in the final stage, and the IR estimates of the earlier
   stages leave their leakage out.
