@@ -6,10 +6,10 @@ takes cells from the equalizer on its west edge, talks to the core LDPC
 decoder on its north edge and to the enhanced LDPC decoder on its east edge.
 The enhanced decoder is an existing block on the far side of the FFT
 memories, so its link is the one long route that the top level must plan
-around. Release 1.1 is the current signed-off release (Changes in release
-1.1). Release 1.2 is release 1.1's base layers with ECO 1 made in metal
-(Changes in release 1.2), and until its own release run it is not signed
-off. The pins and outline of both are those of release 1.0, so the pin,
+around. Release 1.2 is the current signed-off release (run release-1.2):
+release 1.1's base layers with ECO 1 made in metal (Changes in release
+1.2). Release 1.1 (Changes in release 1.1), also signed off, is the release
+before it. The pins and outline of both are those of release 1.0, so the pin,
 supply and scan tables below, generated from release-1.0's hand-off set, hold
 for them unchanged. Other figures name the run that gave them. The routed
 database of release-1.0 is byte for byte that of route-4, and release-1.1's

@@ -204,6 +204,18 @@ the seven macros, and a final count leaves out fill.
      - 0 router, sign-off drc passed (main rules)
      - 54,725 final, the same DEFs as route-6's and eco1-fix's
      - release_1_2.rst, signoff.csv
+   * - release-1.2
+     - ``make signoff`` with ``--release`` from an empty build folder in a
+       clean checkout of 01533d0: release 1.1's flow, ECO 1, both levels'
+       sign-off at the release bars (SIGNOFF PASS each) and own checks, then
+       ``make handoff``
+     - +0.948 (dmap), +0.927 (dmap_eco1)
+     - 0
+     - +0.075
+     - 0
+     - 0 router, sign-off drc passed (main rules)
+     - 54,725 final, the same DEFs as record-1.2's
+     - release_1_2.rst
 
 Four records belong to no single run: planted_faults.rst shows each own check
 failing once on a planted fault, handoff_reading.rst reads the hand-off views

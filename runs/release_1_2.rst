@@ -3,11 +3,154 @@ Release 1.2: ECO 1 on release 1.1
 
 Release 1.2 is release 1.1's base layers with ECO 1 made in metal: an
 extrinsic field of -32 is written as prior 0 on both decoder links
-(doc/interface.rst, Erasure code; doc/plan.rst, Metal-only ECO 1). This
-record covers the runs made so far. The record run (record-1.2) rebuilt
-both levels from an empty build folder and gave SIGNOFF PASS on each; the
-release run at the release bars has not been made, so release 1.2 is not
-signed off.
+(doc/interface.rst, Erasure code; doc/plan.rst, Metal-only ECO 1). The
+release run (release-1.2) rebuilt both levels from an empty build folder in
+a clean checkout of commit 01533d0 and gave SIGNOFF PASS on each at the
+release bars, so release 1.2 is signed off at that commit. The record run
+(record-1.2) before it gave the same databases and figures.
+
+Release run (release-1.2)
+-------------------------
+
+A clean clone of commit 01533d0 beside the project, with its build folder a
+link to an empty folder, ran ``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--release`` from 11:12 to 14:37, 3 hours 25 minutes. The
+sign-off command ran without ``--record`` (the Makefile drops it at the
+release bars), so runs/signoff.csv was read, not written. Other work shared
+the machine in its first two hours: the development build's clock and view
+readings, its view stage (runs/view_inputs.rst) and a CI trial. Release 1.1's flow reached its
+timing stage at 13:00 (route 2,227 s, its ECO stage 1,563 s), the ECO
+stage took 1,097 s, and the ECO level's final to timing stages ended at
+13:33. Release 1.1's sign-off ran from 13:00 to 13:50, the ECO level's from
+13:33 to 14:21, and each level's own checks followed.
+
+The release's final DEF and the ECO's final DEF are record-1.2's line for
+line apart from their date lines, and the ECO's final netlist is the same
+file. The SPEF of each view is record-1.2's apart from its date line, and
+the six Liberty views are the same text apart from their date lines; in
+release 1.1's fast view the two clocks' check groups of some input pins
+stand in the other order.
+
+The sign-off command, release 1.1's level (``signoff run signoff/dmap.toml
+-j 6 --release``), from its report, each check at the second it ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    6 of 6 items passed, 46 s
+    PASS  equiv        6 of 6 items passed, 59 s
+    PASS  bench        15 of 15 items passed, 106 s
+    PASS  coverage     3 of 3 items passed, 114 s
+    PASS  crossings    9 of 9 items passed, 229 s
+    PASS  frozen       3 of 3 items passed, 240 s
+    PASS  placement    3 of 3 items passed, 601 s
+    PASS  antenna      1 of 1 items passed, 789 s
+    PASS  grid         7 of 7 items passed, 825 s
+    PASS  parasitics   3 of 3 items passed, 831 s
+    PASS  electrical   19 of 19 items passed, 831 s
+    PASS  slack        39 of 39 items passed, 834 s
+    PASS  corners      12 of 12 items passed, 849 s
+    PASS  power        4 of 4 items passed, 1204 s
+    PASS  gatesim      22 of 22 items passed, 1280 s
+    PASS  constrained  19 of 19 items passed, 1282 s
+    PASS  clocks       16 of 16 items passed, 1300 s
+    PASS  exceptions   3 of 3 items passed, 1301 s
+    PASS  routing      6 of 6 items passed, 1302 s
+    PASS  sdc          23 of 23 items passed, 1305 s
+    PASS  macros       11 of 11 items passed, 1315 s
+    PASS  ir           2 of 2 items passed, 2084 s
+    PASS  mutants      2 of 2 items passed, 2257 s
+    PASS  lvs          11 of 11 items passed, 2303 s
+    PASS  rtl          6 of 6 items passed, 2323 s
+    PASS  drc          3 of 3 items passed, 2995 s
+    SIGNOFF PASS dmap: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO level (``signoff run signoff/dmap_eco1.toml -j 6 --release``)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+            note: nets_rerouted = 177, with no bound
+    PASS  record       16 of 16 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    6 of 6 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 174 s
+    PASS  faults       1 of 1 items passed, 175 s
+    PASS  crossings    9 of 9 items passed, 400 s
+    PASS  grid         7 of 7 items passed, 468 s
+    PASS  bench        16 of 16 items passed, 485 s
+    PASS  placement    3 of 3 items passed, 511 s
+    PASS  frozen       6 of 6 items passed, 515 s
+    PASS  antenna      1 of 1 items passed, 773 s
+    PASS  coverage     3 of 3 items passed, 778 s
+    PASS  macros       11 of 11 items passed, 1139 s
+    PASS  parasitics   3 of 3 items passed, 1161 s
+    PASS  electrical   19 of 19 items passed, 1166 s
+    PASS  slack        39 of 39 items passed, 1170 s
+    PASS  corners      12 of 12 items passed, 1177 s
+    PASS  routing      6 of 6 items passed, 1256 s
+    PASS  gatesim      24 of 24 items passed, 1313 s
+    PASS  constrained  19 of 19 items passed, 1366 s
+    PASS  clocks       16 of 16 items passed, 1366 s
+    PASS  exceptions   3 of 3 items passed, 1366 s
+    PASS  sdc          23 of 23 items passed, 1371 s
+    PASS  power        4 of 4 items passed, 1449 s
+    PASS  lvs          11 of 11 items passed, 2087 s
+    PASS  mutants      2 of 2 items passed, 2206 s
+    PASS  ir           2 of 2 items passed, 2208 s
+    PASS  rtl          6 of 6 items passed, 2213 s
+    PASS  drc          3 of 3 items passed, 2682 s
+    SIGNOFF PASS dmap_eco1: 32 passed; not applicable: rebuilt, levels
+
+At the release bars the record check compared the figures with
+runs/signoff.csv (16 items on each level) and passed, and the lock check
+found the locked limits file unchanged and included. Both
+levels' figures are record-1.2's: func setup slack +0.948 ns (release 1.1)
+and +0.927 ns (ECO 1) at the slow corner, hold +0.075 ns at the fast corner
+on both, 55.46 and 55.60 mW, 177 nets rerouted. The DRC check again ran the
+kit's main rules only (its note: the kit's extra rules were not run in a
+design of over 10,000 cells, and density was not checked). The release
+commit's signoff/pending held the project's own rows view-flat and
+strict-antenna, which the command does not count as open.
+
+Every own check that followed passed, the same lines as record-1.2's
+below. Release 1.1's level: latency (13 cycles, limit 14), kit diff, EM
+(worst ratio 0.2018), four-state on the RTL and the synthesized and final
+netlists, scan shift (8 chains), port compare, spares (818 as placed) and
+TopMetal2. The ECO level: the same, on the patched sources and the ECO's
+layout, with ``spares: PASS (818 spares as placed, 50 used with driven
+inputs and a load, 768 free with outputs open and inputs tied)``. The
+release commit's own checks do not include view-flat, which came after it.
+
+``make handoff THREADS=8`` in the same checkout (14:39 to 14:59) built the
+15 files of the set from the ECO's database and printed ``handoff: 15 files
+in build/handoff``. Its ``make liberty-arcs`` held every clock-to-output
+table of the three views within 0.01 ps of the routed delay (300 tables of
+75 outputs at 7 loads a corner; limit 5 ps). The set's checksums
+(``build/handoff/SHA256SUMS``)::
+
+    8c0ce867ed89993b5cd850591c72ca39992ac7056af2039cbf62905c631e8f55  dmap.odb
+    9da654f9a2111d691da0e05ffe1a7ad3e763d5a11f35738e50e38adeb0a02c04  dmap.gds
+    706d1995cab3622b0d158b40dfb57dbfdc17c3fc4e99bf603187f40eae32969e  dmap.lef
+    4e3fee4b59f3ca165f11b7c5fddb4fbf74ce40f772b73cac429378b5ebb2a239  dmap.v
+    afd867ede1c886b85401e4de1ea8c04a5569cb60d1b0acb00331c54edd424666  dmap_pg.v
+    d3dc963748da48e025ba13e5fdcd82a7dbf23c5763d864354b8b0ec1b7ae3beb  dmap_edec_pins.txt
+    7dc96fe0dab94ae971f02c055c02f715bdda8bad3fd5a97e608aa9680edb963c  dmap_spares.txt
+    89000c9a51d1a3a83762a5e2a50903b55f811cf8a12339e944b8384e987f4dbf  dmap_slow.lib
+    75cfd89024452716034c30f72a078b584e75f85ecb540e8c2738b448cfa77e46  dmap_slow.spef
+    c7e056e21f212906c44364840087cff8c40460f205736f142a60c013de49a8b9  dmap_typ.lib
+    05e1b607e16473256de0e1db83466043ef1305d966b4f96897a09543bb631d53  dmap_typ.spef
+    81bff47e0b42d31725c54bbb22666c68e88ab40b3158cfc3021ec010ba6a100a  dmap_fast.lib
+    ce5746ee344db5b68e0ba01dce1853a4a6ac3ed1b9648803139331aeede56c19  dmap_fast.spef
+    583a4bf14148fca80ccf2da85d6a43c741445643a4d641b6aa7ceb818cee655d  dmap_func.sdc
+    92b39d95f7653a348624575dfddacdc6bfbb3f53a6ec08226cd0eda08852c142  dmap_shift.sdc
+
+Release 1.2's views take their input checks as scalars at an ideal edge,
+as release 1.1's did; the view stage's input tables came after the release
+(runs/view_inputs.rst), and doc/integration.rst gives the margin that the
+top level keeps with this set.
 
 Record run (record-1.2)
 -----------------------
@@ -493,11 +636,7 @@ STRICT_ANTENNA_GDS=build/dmap/6_final.gds``, 48 minutes) gave the same
 table, line for line: the same twelve gates at the same ratios. The gates
 come with release 1.1's routing, and the ECO added none.
 
-Not run yet
------------
+Not run
+-------
 
-- The release run: ``make signoff`` with ``SIGNOFF_FLAGS=--release`` in a
-  clean checkout of the release commit, with an empty build folder. Only a
-  trial of the ECO level at the release bars on the development build
-  (eco1-reltrial above) has been made.
 - The kit's extra DRC rules and density rules, as for release 1.1.

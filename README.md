@@ -15,7 +15,8 @@ The picture is the routed design of run route-6 (runs/index.rst), drawn
 from its final DEF by flow/layout_image.py: window memories west, enhanced
 priors east, core priors in the south row, logic in the central band.
 
-**Release 1.2 (ECO 1): record run passed, release run not yet made.**
+**Release 1.2 (ECO 1): SIGNOFF PASS at the release bars on both levels
+(run release-1.2, commit 01533d0).**
 Release 1.2 is release 1.1's base layers with ECO 1 made in metal. An
 extrinsic field of -32 on either decoder link is the decoders' erasure code
 and is now written as prior 0; every other value is clipped to -7 .. 7 as
@@ -26,17 +27,21 @@ the used spares). Its GDS differs from release 1.1's on Metal1 to Metal5
 and Via1 to Via4 only. The ECO level `dmap_eco1` (signoff/dmap_eco1.toml)
 holds it to release 1.1's final database as make rebuilds it: ports, pins,
 pin order, outline, clock tree and base layers, and its goals allow no cell
-added, removed, resized or moved. The record run (record-1.2, commit
-11e6446) was `make signoff THREADS=8 SIGNOFF_JOBS=6` from an empty build
-folder in a clean clone: it rebuilt release 1.1's database, made the ECO and
-gave SIGNOFF PASS on both levels, `dmap` with 30 checks passed and
-`dmap_eco1` with 31 (frozen, goals, equiv, rtl, lvs and drc among them),
-and every own check of both levels passed (runs/release_1_2.rst). The
-release run at the release bars, from a clean checkout of the release
-commit with an empty build folder, has not been made, so release 1.1 stays
-the signed-off release.
+added, removed, resized or moved. The release run (release-1.2) was `make
+signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` in a clean checkout
+of commit 01533d0 with an empty build folder, 3 hours 25 minutes: it rebuilt
+release 1.1's database, made the ECO and gave SIGNOFF PASS at the release
+bars on both levels, `dmap` with 31 checks passed and `dmap_eco1` with 32
+(lock, record, frozen, goals, equiv, rtl, lvs and drc among them), and every
+own check of both levels passed; `make handoff` then built the set from the
+ECO's database (runs/release_1_2.rst). Its databases and figures are those
+of the record run before it (record-1.2, commit 11e6446). At the release
+commit, signoff/pending held two of the project's own rows, which the
+command does not count as open: the view against flat reading (since fixed
+in the view stage, after the release) and the kit's tightened antenna deck
+(Known gaps).
 
-| figure | release 1.1 (route-6, again in record-1.2) | ECO 1 (record-1.2) |
+| figure | release 1.1 (route-6, again in record-1.2 and release-1.2) | ECO 1 (record-1.2 and release-1.2) |
 |---|---|---|
 | cells without fill | 54,725 | 54,725 (none added, removed, resized or moved) |
 | spare cells free | 818 | 768 (50 used: 20 `nor2_1`, ten each of `nand2_1`, `mux2_1`, `a21o_1`) |
@@ -172,11 +177,6 @@ command, which is the project's sign-off.
 
 ## Known gaps
 
-- Release 1.2 is not signed off: its release run (the release bars, a
-  clean checkout of the release commit and an empty build folder) has not
-  been made. Its record run passed on both levels. A trial of the ECO level
-  at the release bars on the development build (eco1-reltrial) gave SIGNOFF
-  PASS with the project's own rows in signoff/pending.
 - `make signoff` runs the two levels' sign-off side by side, and both write
   their rows of runs/signoff.csv with `--record`. Their ends lay 42 minutes
   apart in record-1.2, and the file held both levels' rows after it, but
