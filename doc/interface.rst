@@ -27,7 +27,7 @@ the beat transfers.
      - in
      - 1
      -
-     - core clock, 88 MHz (11.36 ns)
+     - core clock, 100 MHz (10.00 ns)
    * - ``cell_clk``
      - in
      - 1
@@ -323,9 +323,9 @@ far slower than its turnaround budget.
 Erasure code
 ~~~~~~~~~~~~
 
-In release 1.2 an extrinsic field of -32 (binary 100000), the one 6-bit
-value outside -31 .. 31, is an erasure and means that the decoder has no
-information on that bit. A decoder that stops on a codeword without
+An extrinsic field of -32 (binary 100000), the one 6-bit value outside
+-31 .. 31, is an erasure and means that the decoder has no information on
+that bit. A decoder that stops on a codeword without
 converging returns -32 in every field of that codeword's extrinsic beats,
 and -32 may also stand in any single field of a beat among ordinary values.
 The block writes a field of -32 as a prior of 0 and clips every other value
@@ -338,8 +338,8 @@ never sends -32, because LLRs are clipped to -31 .. 31.
 
    * - extrinsic field
      - value
-     - prior, release 1.2
-     - prior, release 1.1
+     - prior
+     - prior, releases 1.0 and 1.1
    * - ``100000``
      - -32
      - 0
@@ -357,9 +357,9 @@ never sends -32, because LLRs are clipped to -31 .. 31.
      - 7
      - 7
 
-Release 1.1 has no erasure code and clips -32 to -7 like any other value
-below -7. Ports, timing, throughput and latency are the same in both
-releases.
+The erasure code came with release 1.2 (ECO 1). Releases 1.0 and 1.1 have
+no erasure code and clip -32 to -7 like any other value below -7. Ports,
+throughput and latency in cycles are the same in every release.
 
 Throughput and latency
 ----------------------
@@ -431,7 +431,7 @@ Resets
 ``core_rst_n`` and ``cell_rst_n`` are asserted asynchronously and released
 through two-flop reset synchronizers in their own clock domains. Both clocks
 must run while either reset is low. Each reset must stay low for at least
-150 ns (nine ``cell_clk`` periods, 14 ``core_clk`` periods).
+150 ns (nine ``cell_clk`` periods, 15 ``core_clk`` periods).
 
 The cell input queue, the packet parser and the window fill form one group
 that either reset clears. Each side of this group sees both reset ports

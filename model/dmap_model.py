@@ -13,6 +13,7 @@ BITS = 5
 CORE_BIT = 4
 LLR_LIMIT = 31
 PRIOR_LIMIT = 7
+ERASURE = -32
 METRIC_SCALE = 1024
 
 # A reset of either port, placed in a beat stream between beats
@@ -70,8 +71,12 @@ def dimension_llrs(y, rel, levels, priors):
 
 # Decoder link fields
 
+# A decoder writes -32, the one code outside -31..31, where it has no information.
 def clip_prior(field):
-    return clip(signed(field, 6), -PRIOR_LIMIT, PRIOR_LIMIT)
+    value = signed(field, 6)
+    if value == ERASURE:
+        return 0
+    return clip(value, -PRIOR_LIMIT, PRIOR_LIMIT)
 
 
 def unpack_priors(core_beat, enhanced_beat):

@@ -8,6 +8,7 @@ package dmap_tb_pkg;
   localparam int HEADER_CODE = 8'hA5;
   localparam int LLR_LIMIT = 31;
   localparam int PRIOR_LIMIT = 7;
+  localparam logic [5:0] ERASURE = 6'h20;
   localparam int SCALE = 1024;
 
   localparam int CORE_LINK = 0;
@@ -22,6 +23,7 @@ package dmap_tb_pkg;
   localparam int EXT_UNIFORM = 0;
   localparam int EXT_EXTREME = 1;
   localparam int EXT_FILE = 2;
+  localparam int EXT_ERASURE = 3;
 
   localparam int VECTOR_BEATS = 32768;
 
@@ -161,7 +163,10 @@ package dmap_tb_pkg;
     end
   endfunction
 
+  // -32 is the decoders' erasure code and gives a prior of 0
   function automatic logic [3:0] prior_of(logic [5:0] field);
+    if (field == ERASURE)
+      return 4'd0;
     return 4'(clip(signed6(field), -PRIOR_LIMIT, PRIOR_LIMIT));
   endfunction
 
@@ -201,11 +206,16 @@ package dmap_tb_pkg;
     return x;
   endfunction
 
-  // Value of extrinsic beat number serial after the core reset numbered epoch
+  // Value of extrinsic beat number serial after the core reset numbered epoch. In the erasure
+  // mode every second core codeword and every third enhanced codeword comes back erased, as from a
+  // decoder that stopped without converging, and the other beats carry single erased fields and
+  // their neighbours -31 and 31.
   function automatic logic [47:0] ext_value(int link, int epoch, int serial, int mode, int seed);
     logic [63:0] hash;
+    logic [63:0] spread;
     logic [47:0] value;
     logic [5:0] extremes [8];
+    int codeword;
     extremes = '{6'd31, 6'h20, 6'd7, 6'h39, 6'd8, 6'h38, 6'd1, 6'h3F};
 
     if (mode == EXT_FILE) begin
@@ -217,6 +227,22 @@ package dmap_tb_pkg;
         for (int f = 0; f < 8; f++)
           if (hash[48 + f])
             value[6 * f +: 6] = extremes[hash[3 * f +: 3]];
+
+      if (mode == EXT_ERASURE) begin
+        codeword = link == CORE_LINK ? serial / CELLS : serial / ENHANCED_CELLS;
+        spread = mix(~hash);
+        if (codeword % (link == CORE_LINK ? 2 : 3) == 1) begin
+          value = {8{ERASURE}};
+        end else begin
+          for (int f = 0; f < 8; f++)
+            case (spread[3 * f +: 3])
+              3'd0: value[6 * f +: 6] = ERASURE;
+              3'd1: value[6 * f +: 6] = 6'h21;
+              3'd2: value[6 * f +: 6] = 6'h1F;
+              default: ;
+            endcase
+        end
+      end
     end
 
     if (link == CORE_LINK)
