@@ -6,10 +6,10 @@ SHELL := /bin/bash
 THREADS ?= 4
 export THREADS
 
-BUILD := build/dmap
+BUILD := build/dmap_100mhz
 export BUILD_DIR := $(BUILD)
 STAGE := scripts/stage.sh
-SIGNOFF_CONFIG := signoff/dmap.toml
+SIGNOFF_CONFIG := signoff/dmap_100mhz.toml
 SIGNOFF_JOBS ?= $(THREADS)
 # --release for a release run, which compares its figures with runs/signoff.csv instead of
 # writing them
@@ -18,16 +18,14 @@ SIGNOFF_RECORD := $(if $(findstring --release,$(SIGNOFF_FLAGS)),,--record)
 
 include flow/synth.mk
 include flow/pnr.mk
-include eco/eco1/eco1.mk
-include eco/eco1/checks.mk
-include eco/eco1/checks_layout.mk
+include flow/layout_checks.mk
 include flow/handoff.mk
 
 # own checks of the targets that signoff does not measure
 .PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare port-compare-final em-check spares frozen-start
 
 own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare-final kit-diff em-check spares \
-	view-flat-dmap
+	view-flat
 
 # read-to-LLR latency of the RTL, limit 14 cycles
 latency:
@@ -63,7 +61,7 @@ port-compare-final: $(BUILD)/1_synth.v $(BUILD)/6_final.odb build/reference/dmap
 
 # grid electromigration: the supply currents of the sign-off IR run against the kit's DC limits
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-IR_DIR := build/signoff/dmap/ir
+IR_DIR := build/signoff/dmap_100mhz/ir
 em-check:
 	@mkdir -p $(BUILD)/reports
 	ODB=$(BUILD)/6_final.odb OUT=$(BUILD)/reports/em_geometry.tsv \
@@ -93,32 +91,21 @@ model-check:
 	python3 model/dmap_model.py tests/cases/window_two_pass
 
 # testbench, coverage and mutants on the RTL
-.PHONY: function function-ci
+.PHONY: function
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
-
-# The release's RTL is frozen and its mutant result recorded, so CI leaves its mutants to
-# make signoff and runs the ECO level's instead.
-function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/function
 
 # constraints and taps on the placed design
 .PHONY: early
 early: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb -j $(THREADS) --out build/signoff/early
 
-# every level from the layout to the sign-off command and the own checks; outside CI
-# The release's layout is built first, since the ECO starts from its final database. The two
-# sign-off runs then go side by side, each level with its own checks after it.
-.PHONY: signoff signoff-dmap signoff-eco1
-signoff:
-	$(MAKE) final views timing
-	$(MAKE) -k -j2 signoff-dmap signoff-eco1
-
+# the layout, the sign-off command and the own checks; outside CI
 # The own checks run after a failing sign-off too, and either failure fails the target.
-signoff-dmap: final views timing
+.PHONY: signoff
+signoff: final views timing
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff/dmap || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out build/signoff/dmap_100mhz || status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -129,9 +116,21 @@ CI_JOBS ?= 3
 ci:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-checks
 
-ci-checks: model-check kit-diff latency function-ci four-state place check-floorplan scan-shift-placed \
-	early eco1-function eco1-early
+ci-checks: model-check kit-diff latency function four-state place check-floorplan scan-shift-placed early
 
 .PHONY: clean
 clean:
-	rm -rf build/dmap build/dmap_eco1 build/reference build/stamps build/signoff build/handoff
+	rm -rf build/dmap_100mhz build/reference build/stamps build/signoff build/handoff build/view_flat
+
+# A reading: failing setup endpoints at the slow corner in mode func, sorted by cause, and those
+# that pass by less than TIMING_MARGIN ns. TIMING_ODB and TIMING_SPEF read another database.
+TIMING_ODB ?= $(BUILD)/4_place.odb
+TIMING_SPEF ?=
+TIMING_CLOCKS ?= $(if $(TIMING_SPEF),propagated,ideal)
+TIMING_MARGIN ?= 0.5
+TIMING_CLASSES_REPORT ?= $(BUILD)/reports/timing_classes.rpt
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(BUILD)/logs
+	env ODB=$(TIMING_ODB) SPEF=$(TIMING_SPEF) CLOCKS=$(TIMING_CLOCKS) MARGIN=$(TIMING_MARGIN) MODE=func \
+		OUT=$(TIMING_CLASSES_REPORT) $(OPENROAD) -log $(BUILD)/logs/timing_classes.log scripts/timing_classes.tcl

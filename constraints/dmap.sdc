@@ -13,15 +13,34 @@ if {$sdc_mode ni {func shift flow}} {
     error "dmap.sdc: unknown mode $sdc_mode"
 }
 
+# Periods and port budgets of release 2.0, in ns. The decoder links keep release 1.x's
+# outside delays in ns, since the decoders' ports and the top level's route across the
+# FFT memories do not speed up with this block. The cell input keeps 45% of its period.
+set functional_core_period 10.0
+set functional_cell_period 18.08
+set shift_period 40.0
+set functional_setup_uncertainty {core_clk 0.300 cell_clk 0.543}
+set edec_outside_ns 7.384
+set cdec_outside_ns 4.544
+set cell_outside_fraction 0.45
+
+# Scan shift keeps release 1.x's own port budgets, as fractions of the shift period.
+set shift_edec_fraction 0.65
+set shift_cdec_fraction 0.40
+
 # clocks
 if {$sdc_mode eq "shift"} {
-    set core_period 40.0
-    set cell_period 40.0
+    set core_period $shift_period
+    set cell_period $shift_period
     set setup_uncertainty {core_clk 1.2 cell_clk 1.2}
+    set edec_outside [expr {$shift_edec_fraction * $core_period}]
+    set cdec_outside [expr {$shift_cdec_fraction * $core_period}]
 } else {
-    set core_period 11.36
-    set cell_period 18.08
-    set setup_uncertainty {core_clk 0.341 cell_clk 0.543}
+    set core_period $functional_core_period
+    set cell_period $functional_cell_period
+    set setup_uncertainty $functional_setup_uncertainty
+    set edec_outside $edec_outside_ns
+    set cdec_outside $cdec_outside_ns
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cell_clk -period $cell_period [get_ports cell_clk]
@@ -62,25 +81,25 @@ set cell_outside [at_mean_arrival cell_clk]
 
 # cell input, west edge
 set cell_inputs [get_ports {cell_valid cell_cfg cell_data[*]}]
-set_input_delay {*}$cell_outside -max [expr {0.45 * $cell_period}] $cell_inputs
+set_input_delay {*}$cell_outside -max [expr {$cell_outside_fraction * $cell_period}] $cell_inputs
 set_input_delay {*}$cell_outside -min 0.0 $cell_inputs
-set_output_delay {*}$cell_outside -max [expr {0.45 * $cell_period}] [get_ports cell_ready]
+set_output_delay {*}$cell_outside -max [expr {$cell_outside_fraction * $cell_period}] [get_ports cell_ready]
 set_output_delay {*}$cell_outside -min 0.0 [get_ports cell_ready]
 
 # core decoder link, north edge
 set cdec_inputs [get_ports {cdec_llr_ready cdec_ext_valid cdec_ext_data[*]}]
 set cdec_outputs [get_ports {cdec_llr_valid cdec_llr_last cdec_llr_data[*] cdec_ext_ready}]
-set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $cdec_inputs
+set_input_delay {*}$core_outside -max $cdec_outside $cdec_inputs
 set_input_delay {*}$core_outside -min 0.0 $cdec_inputs
-set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $cdec_outputs
+set_output_delay {*}$core_outside -max $cdec_outside $cdec_outputs
 set_output_delay {*}$core_outside -min 0.0 $cdec_outputs
 
 # enhanced decoder link, east edge
 set edec_inputs [get_ports {edec_llr_ready edec_ext_valid edec_ext_data[*]}]
 set edec_outputs [get_ports {edec_llr_valid edec_llr_last edec_llr_data[*] edec_ext_ready}]
-set_input_delay {*}$core_outside -max [expr {0.65 * $core_period}] $edec_inputs
+set_input_delay {*}$core_outside -max $edec_outside $edec_inputs
 set_input_delay {*}$core_outside -min 0.0 $edec_inputs
-set_output_delay {*}$core_outside -max [expr {0.65 * $core_period}] $edec_outputs
+set_output_delay {*}$core_outside -max $edec_outside $edec_outputs
 set_output_delay {*}$core_outside -min 0.0 $edec_outputs
 
 # Scan ports: chain 0 runs on cell_clk and chains 1 to 7 on core_clk. We give them
@@ -115,7 +134,7 @@ if {$sdc_mode eq "flow"} {
 }
 
 # crossings between core_clk and cell_clk
-set crossing_bound 11.36
+set crossing_bound $functional_core_period
 set pointer_sync_inputs [get_pins {u_cell_fifo/u_*_pointer_sync/first_stage*/D}]
 set reset_sync_inputs [get_pins {u_*_side_*_reset/first_stage*/D}]
 set fifo_words [get_cells {u_cell_fifo/entry*}]

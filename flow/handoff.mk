@@ -1,10 +1,9 @@
 # Hand-off views for the chip's top level, from the final database and the view stage
-# Included after flow/pnr.mk and eco/eco1/eco1.mk, whose stages these rules read. Release 1.2
-# hands off the ECO's database; HANDOFF_BUILD=build/dmap gives release 1.1's set.
+# Included after flow/pnr.mk, whose stages these rules read.
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_BUILD ?= $(ECO1)
-HANDOFF_SPARES ?= spares-eco1
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_SPARES ?= spares
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_FILES := dmap.odb dmap.gds dmap.lef dmap.v dmap_pg.v dmap_edec_pins.txt dmap_spares.txt \

@@ -111,6 +111,20 @@ proc macros_named_in {args} {
     return $found
 }
 
+# core_clk's period in design.json, which the mapping's delay target follows
+proc core_period_ns {} {
+    package require json
+    set handle [open design.json]
+    set design [json::json2dict [read $handle]]
+    close $handle
+    foreach clock [dict get $design clocks] {
+        if {[dict get $clock port] eq "core_clk"} {
+            return [dict get $clock period_ns]
+        }
+    }
+    error "design.json gives no period for core_clk"
+}
+
 if {[info exists ::argv0] && [file normalize $::argv0] eq [file normalize [info script]]} {
     load_kit [lindex $::argv 0]
     foreach command [lrange $::argv 1 end] {

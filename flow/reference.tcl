@@ -75,7 +75,7 @@ puts $handle "set_driving_cell [platform_setting ABC_DRIVER_CELL]"
 puts $handle "set_load [platform_setting ABC_LOAD_IN_FF]"
 close $handle
 abc -script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}" \
-    -D [expr {int(0.7 * 11360)}] -liberty $cell_lib {*}$dont_use -constr $constraints_file
+    -D [expr {int(0.7 * 1000 * [core_period_ns])}] -liberty $cell_lib {*}$dont_use -constr $constraints_file
 opt_clean -purge
 
 # ties and pass-through buffers

@@ -1,5 +1,5 @@
 # Session setup shared by the layout stages: threads, corners, RC and constraints
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dmap"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dmap_100mhz"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/dmap.sdc"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 file mkdir $build_dir/reports

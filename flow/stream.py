@@ -1,5 +1,5 @@
 # GDS of dmap from the final DEF, merged with the kit's cell and SRAM layouts, and a picture
-# run: klayout -zz -r flow/stream.py -rd build_dir=build/dmap
+# run: klayout -zz -r flow/stream.py -rd build_dir=build/dmap_100mhz
 import os
 import re
 import subprocess

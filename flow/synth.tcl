@@ -3,7 +3,7 @@ package require json
 yosys -import
 
 set top dmap
-set out_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dmap"}]
+set out_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dmap_100mhz"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 file mkdir $out_dir/reports
 
@@ -73,7 +73,7 @@ setundef -zero
 # The script is that of ORFS's ABC_AREA, whose map step maps for delay, without its
 # buffering: placement buffers by the real loads. The delay target is 70% of the
 # core period, which leaves the rest for clock to output, setup, uncertainty and wires.
-set abc_delay_ps [expr {int(0.7 * 11360)}]
+set abc_delay_ps [expr {int(0.7 * 1000 * [core_period_ns])}]
 set constraints_file $out_dir/abc.constr
 set handle [open $constraints_file w]
 puts $handle "set_driving_cell [platform_setting ABC_DRIVER_CELL]"

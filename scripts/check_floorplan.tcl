@@ -2,7 +2,7 @@
 # openroad -exit -no_init scripts/check_floorplan.tcl
 # FLOORPLAN_ODB and PLACE_ODB name other databases; the exit status is 1 on any miss.
 
-set build_dir build/dmap
+set build_dir build/dmap_100mhz
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }

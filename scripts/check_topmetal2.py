@@ -23,7 +23,7 @@ pdk = os.environ.get("PDK_ROOT")
 if not pdk:
     fail("PDK_ROOT is not set")
 tech = f"{pdk}/ihp-sg13g2/libs.tech/klayout/tech"
-gds = sys.argv[1] if len(sys.argv) > 1 else "build/dmap/6_final.gds"
+gds = sys.argv[1] if len(sys.argv) > 1 else "build/dmap_100mhz/6_final.gds"
 for path in (gds, f"{tech}/sg13g2.lyp", f"{tech}/drc/rule_decks/sg13g2_tech_default.json"):
     if not os.path.isfile(path):
         fail(f"missing {path}")

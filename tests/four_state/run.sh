@@ -93,6 +93,6 @@ $compile -o $out/rtl.vvp $bench $rtl $models $library > $out/rtl_build.log 2>&1 
 run rtl
 
 # synthesized netlist
-run_netlist netlist ${BUILD_DIR:-build/dmap}/1_synth.v
+run_netlist netlist ${BUILD_DIR:-build/dmap_100mhz}/1_synth.v
 
 echo "four-state: PASS (RTL and netlist${SOURCE_ROOT:+, sources in $SOURCE_ROOT})"

@@ -22,7 +22,7 @@ done
 # patched copy. The runs start there to read its case files.
 root=${SOURCE_ROOT:-.}
 prefix=${SOURCE_ROOT:+$SOURCE_ROOT/}
-ihp_netlist=${BUILD_DIR:-build/dmap}/1_synth.v
+ihp_netlist=${BUILD_DIR:-build/dmap_100mhz}/1_synth.v
 sky130_netlist=${REFERENCE_DIR:-build/reference}/dmap_sky130.v
 ihp_liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sky130_liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib

@@ -14,7 +14,7 @@ for tool in openroad yosys verilator timeout awk; do
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
-build=${BUILD_DIR:-build/dmap}
+build=${BUILD_DIR:-build/dmap_100mhz}
 if [ -z "${SCAN_ODB:-}" ]; then
   SCAN_ODB=$build/4_place.odb
   [ -f $build/6_final.odb ] && SCAN_ODB=$build/6_final.odb

@@ -15,7 +15,7 @@ command -v timeout > /dev/null || fail "timeout not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
-block=${BLOCK_DIR:-build/dmap_eco1}
+block=${BLOCK_DIR:-build/dmap_100mhz}
 # Results go beside the block folder, which stays as its flow wrote it.
 out=${VIEW_FLAT_OUT:-build/view_flat/$(basename "$block")}
 report=${VIEW_FLAT_REPORT:-$out/view_flat.rpt}

@@ -1,8 +1,8 @@
 # Test top of the view-against-flat reading, read in both sessions
 
 # core_clk, the block's own definition, with an ideal edge at the top port
-create_clock -name core_clk -period 11.36 [get_ports clk]
-set_clock_uncertainty -setup 0.341 [get_clocks core_clk]
+create_clock -name core_clk -period 10.0 [get_ports clk]
+set_clock_uncertainty -setup 0.300 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_propagated_clock [get_clocks core_clk]
 

@@ -1,12 +1,12 @@
-# Gimhae-DMAP on IHP SG13G2, flat top level
-include = "signoff/dmap.limits.toml"
+# Gimhae-DMAP on IHP SG13G2, the 100 MHz grade (release 2.0), flat top level
+include = "signoff/dmap_100mhz.limits.toml"
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/dmap/1_synth.v"
-odb = "build/dmap/6_final.odb"
-gds = "build/dmap/6_final.gds"
+synth = "build/dmap_100mhz/1_synth.v"
+odb = "build/dmap_100mhz/6_final.odb"
+gds = "build/dmap_100mhz/6_final.gds"
 
 # functional and scan-shift timing modes
 [[mode]]
@@ -31,7 +31,7 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# scan shift keeps the functional port budgets, as fractions of the shift clock
+# Scan shift keeps release 1.x's own port budgets, as fractions of the shift clock.
 [[timing.port]]
 name = ["cell_*"]
 modes = ["shift"]
@@ -94,7 +94,7 @@ stage = "layout"
 reason = "scan chains are stitched after synthesis"
 
 # Pins, their order and the outline stay those of release 1.0 (route-4's final database,
-# written by make frozen-start).
+# written by make frozen-start), so that release 2.0 is a drop-in at the chip's top level.
 [frozen]
 start = "signoff/release_1_0.def"
 keep = ["pins", "pin_order", "outline"]
@@ -103,3 +103,9 @@ keep = ["pins", "pin_order", "outline"]
 # every run leaves them out, as a release does.
 [decks]
 extra_rules = false
+
+# faults
+# The erasure rule left out of one enhanced field must fail the erasure run.
+[[fault]]
+patch = "tests/faults/erasure_one_field.patch"
+fails = "bench:run/test=erasure,seed=11"

@@ -1,5 +1,6 @@
-# ECO 1: a field of -32 on either extrinsic link becomes a prior of 0, made in metal on
-# the spare cells of release 1.1
+# Release 1.2's metal-only ECO 1 on release 1.1's spare cells: a field of -32 on either
+# extrinsic link becomes a prior of 0. Kept as the spare-mapping script for a later
+# metal-only ECO, which copies it and replaces the patch below; make does not run it.
 #
 # The clip reads each 6-bit field from its pin registers. Only -32 (100000) has the sign
 # bit set with the five bits below it all clear, so the fix gives the clip a new sign bit,
@@ -11,7 +12,7 @@
 #   top  = MUX2(S bit 4, A0 bit 4, A1 sign)   sign AND bit 4
 #   sign = A21O(A1 sign, A2 any, B1 top)  the clip's new sign bit
 # The sign register keeps its scan path, and every other load of it moves to the new net.
-source [file join [file dirname [info script]] .. .. flow session.tcl]
+source [file join [file dirname [info script]] .. flow session.tcl]
 
 set start_odb $::env(START_ODB)
 load_design $start_odb
