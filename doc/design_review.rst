@@ -129,3 +129,58 @@ another script is named.
        codewords and pending beats. The bench's decoders are reset with the
        core and the bench checks that no old beat returns.
      - ``reset_core``
+
+Release 2.0
+-----------
+
+The plan of the 100 MHz grade and its limits were read once more against
+the requirements, hunting faults across ordinary operation, mode changes and
+the budgets. Each row was checked against the files that it names before the
+plan changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - ECO 1's bench patch pointed the bench's case path at the ECO level's
+       build copy (``build/dmap_eco1/src/tests/cases/window_two_pass``),
+       which release 2.0 never builds. The path is a localparam and takes
+       no plusarg, so the bench, gate simulation and mutants would all stop
+       on a missing case file once the bench is locked as release 1.2 ran
+       it.
+     - high
+     - The fold of ECO 1 sets the path back to the case in the tree and
+       writes that case again with the folded model. The bench is locked
+       only after the folded bench has landed, before any timing work.
+     - ``vectors`` in CI on a clean checkout; the model self-test on the
+       committed case; sign-off's ``lock`` check once the bench is locked
+   * - D2
+     - Port budgets scaled with the period give the east link 6.50 ns
+       outside at 100 MHz, but the decoder's late ports and the top level's
+       route across the FFT memories are fixed delays near release 1.x's
+       7.384 ns. A block signed off at 6.50 ns could miss by up to 0.88 ns
+       in the chip. Release 1.2's worst path (``edec_llr_ready`` into the
+       enhanced queue's ``reserved`` count, 2.708 ns inside) fails by about
+       0.39 ns under the true budget.
+     - high
+     - The decoder links keep release 1.x's outside delays in ns, 7.384 ns
+       on ``edec_*`` and 4.544 ns on ``cdec_*``, in the specification's
+       limits and in the constraints, which take them and the core period
+       from one place. The east link is the first closure item.
+     - sign-off ``sdc``, ``constrained`` and ``slack`` at the limits; the
+       ``--early`` run in CI; the placed and routed readings in
+       runs/timing_10ns.rst
+   * - D3
+     - The limits' ``cells`` comment read as a bound of 64,000 cells, while
+       the sign-off size check reads ``cells`` as the planned size and
+       allows 1.5 times it, 96,000 synthesized logic cells.
+     - low
+     - The comment says that the value is the specification's ceiling,
+       twice the planned 32,000 instances, as in release 1.x.
+     - the size check's figures in the sign-off record

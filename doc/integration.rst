@@ -15,6 +15,12 @@ for them unchanged. Other figures name the run that gave them. The routed
 database of release-1.0 is byte for byte that of route-4, and release-1.1's
 is route-6's.
 
+Release 2.0, the 100 MHz grade, is being closed on the main line and is not
+signed off. It keeps release 1.2's function, pins, pin order and outline, and
+the decoder links' outside delays in ns (doc/plan.rst, Timing budget at
+100 MHz). These notes describe release 1.2's hand-off set until release 2.0
+has one.
+
 Changes in release 1.2
 ----------------------
 
@@ -26,7 +32,7 @@ changes: ports, pins, their order, the outline, the throughput and the
 read-to-LLR latency are those of release 1.1.
 
 The change is ECO 1, made on release 1.1's spare cells in metal alone
-(doc/plan.rst, Metal-only ECO 1). Layer by layer, the ECO's GDS differs from
+(doc/plan.rst, Erasure code). Layer by layer, the ECO's GDS differs from
 release 1.1's on Metal1 to Metal5 and Via1 to Via4 and nowhere else
 (``make mask-diff``, run record-1.2)::
 
@@ -405,7 +411,8 @@ either end of a transfer. The minimum input and output delays are 0 ns.
 Every input is assumed to
 be driven by a ``sg13g2_buf_4`` and every port to carry 10 fF. The
 functional budgets are the specification's; the scan budgets and the
-shift-mode figures are the project's (signoff/dmap.toml).
+shift-mode figures are the project's (release 1.2's signoff/dmap.toml, kept
+in signoff/dmap_100mhz.toml).
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,12 @@ of the next pass over the same window. This is the port of the block from
 sky130 to IHP SG13G2. The sky130 build stays as a synthesis reference made
 from the same RTL.
 
+Release 2.0 is the 100 MHz grade of the block: release 1.2's function, with
+``core_clk`` at 10.00 ns instead of 11.36 ns, on new base layers. It is a
+drop-in for release 1.2 at the chip's top level and at both decoders, cycle
+for cycle, with the same outline, pins and pin order (Timing budget at
+100 MHz).
+
 What is seen at the ports, including the exact arithmetic, is in
 doc/interface.rst. This document derives the sizes, budgets and the
 floorplan.
@@ -77,8 +83,11 @@ Throughput
 A dimension has 32 levels. With 16 lanes it takes two cycles, so a cell
 takes four and a pass of 8,100 cells takes 32,400 cycles. Four passes take
 129,600 cycles. The channel's peak of 5.4 Mcells/s gives a window every
-8,100 / 5.4 MHz = 1.5 ms, which is 132,000 ``core_clk`` cycles at 88 MHz.
-That leaves 2,400 cycles for three pass turnarounds, 800 each.
+8,100 / 5.4 MHz = 1.5 ms, which is 132,000 ``core_clk`` cycles at release
+1.x's 88 MHz. The specification keeps 132,000 cycles as the bound at
+100 MHz, where the same cycles take 1.32 ms and leave the decoders' back
+pressure 12% of the window. That leaves 2,400 cycles for three pass
+turnarounds, 800 each.
 
 Pass ``p + 1`` starts as soon as pass ``p`` has issued its last read, and
 each of its reads waits until that cell's priors from pass ``p`` are
@@ -185,7 +194,7 @@ demapped, so it never meets a read. A write-back beat that meets a read of
 the same prior macro waits one cycle.
 
 At the slow corner the 2048x64 macro's clock-to-output is 9.0 to 9.3 ns,
-and 9.6 ns with the 5% derate, against a period of 11.36 ns less 0.34 ns of
+and 9.6 ns with the 5% derate, against a period of 10.00 ns less 0.30 ns of
 uncertainty. The read data therefore goes straight into a flop at the macro
 pins, and the macros are clocked about 0.8 ns ahead of the registers, which
 also covers most of their input hold time of up to 1.05 ns. Delay cells take
@@ -201,7 +210,7 @@ Clocks, resets and modes
      - period
      - source
    * - ``core_clk``
-     - 11.36 ns (88 MHz)
+     - 10.00 ns (100 MHz); 11.36 ns (88 MHz) in release 1.x
      - core PLL
    * - ``cell_clk``
      - 18.08 ns (55.3 MHz)
@@ -239,6 +248,57 @@ string of over a hundred buffers, which missed the shift budget by 15 ns.
 Clock gates sit on the lanes and reducer, which are stopped while no cell is
 in flight, on each window's configuration registers, and on the composite
 level tables.
+
+Timing budget at 100 MHz
+------------------------
+
+The decoder links keep release 1.x's outside delays in ns. The decoders'
+late ports and the top level's route across the FFT memories are fixed
+delays that do not speed up with this block, so a budget scaled with the
+period would give the east link 6.50 ns outside and let a block pass that
+misses by up to 0.88 ns in the chip. The cell input keeps 45% of its
+unchanged period, and scan shift keeps release 1.x's own fractions of the
+40 ns shift period. constraints/dmap.sdc sets the periods and these budgets
+once, at its top. Budgets count from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside, release 1.x
+     - outside, release 2.0
+     - left inside at 10.00 ns
+   * - ``edec_*``, east
+     - 65%, 7.384 ns
+     - 7.384 ns
+     - 2.616 ns
+   * - ``cdec_*``, north
+     - 40%, 4.544 ns
+     - 4.544 ns
+     - 5.456 ns
+   * - ``cell_*``, west
+     - 45% of 18.08 ns
+     - the same, 8.136 ns
+     - 9.944 ns
+   * - crossings and asynchronous inputs
+     - at most 11.36 ns
+     - at most 10.00 ns
+     -
+
+Setup uncertainty is 3% of each period (0.300 ns on ``core_clk``) and hold
+uncertainty 50 ps. Every register-to-register path loses the whole 1.36 ns
+of the shorter period, of which 0.04 ns comes back in uncertainty, and the
+east link keeps 2.316 ns after uncertainty between pin and flop. Release
+1.2's worst east path (``edec_llr_ready`` through an input buffer and a NAND2
+into the enhanced queue's ``reserved`` count) takes 2.708 ns inside, so
+every link input must reach its flop through one gate level, and no link
+input may drive a clock-gate enable. The SRAM read is the other tight
+path. With ideal clocks the 2048x64's read data arrives 9.47 ns after the
+edge, derated, where the capture flop needs it by 9.36 ns, so the macros'
+clock lead over the register tree carries it (0.78 to 0.85 ns in release
+1.1). runs/timing_10ns.rst gives release 1.2's routed database and the
+folded RTL's placement timed at 10.00 ns, sorted by cause.
 
 Size
 ----
@@ -392,89 +452,18 @@ in a change where the tree can no longer be rebuilt. The cost is one clock
 pin of load a spare flop and its clock power. The spare flops are on no scan
 chain, so a flop that a fix uses is outside scan.
 
-Metal-only ECO 1
-----------------
+Erasure code
+------------
 
-ECO 1 makes an extrinsic field of -32 an erasure that is written as prior 0
-(doc/interface.rst, Erasure code). Release 1.1 clips it to -7. The change is
-made on the spares of release 1.1, in metal alone, so its base layers stay
-as they are. The RTL, model and bench changes are patches in ``eco/eco1``,
-which make applies to a copy in ``build/dmap_eco1/src``, and the layout
-change is eco/eco1/eco.tcl, run on release 1.1's final database as make
-rebuilds it.
-
-The clip reads each 6-bit field from its pin register. Among the 64 codes
-only -32 (``100000``) has the sign bit set with the five bits below it clear.
-We therefore give each field's clip a new sign bit, the old one AND any of
-bits 0 to 4. An erased field then reads as 0 and clips to 0, and every other
-field reads as before. Gating two bits of the prior instead, as the clipped
-value 1001 of an erased field would allow, needs the same erasure decode plus
-two gates, so the sign bit costs less. Each field takes five spares:
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - spare
-     - function
-   * - ``low``
-     - ``nor2_1``
-     - NOR of bits 0 and 1
-   * - ``high``
-     - ``nor2_1``
-     - NOR of bits 2 and 3
-   * - ``any``
-     - ``nand2_1``
-     - NAND of ``low`` and ``high``, so any of bits 0 to 3
-   * - ``top``
-     - ``mux2_1``
-     - bit 4 selects the sign bit, else bit 4 itself, so sign AND bit 4
-   * - ``sign``
-     - ``a21o_1``
-     - (sign AND ``any``) OR ``top``, the clip's new sign bit
-
-Every load of the old sign bit moves to ``sign`` except the next flop's scan
-input, so the chains keep their order. The ten fields (two on the core
-link, eight on the enhanced link) take 50 spares: 20 ``nor2_1`` and ten
-each of ``nand2_1``, ``mux2_1`` and ``a21o_1``. The script takes the
-nearest free spare of each kind to the centre of a field's registers. The
-core link's fields use the core output cluster and two grid clusters north
-of the band, within 162 um. The enhanced link's eight fields need 16 NOR2
-gates, and only four stand within 100 um of its registers, so its later
-fields reach grid clusters up to 428 um away. Those paths run from the pin
-register to the skid buffer and the prior memories, with over 7 ns of setup
-slack in release 1.1, so the distance costs no timing. The used spares'
-inputs leave their tie cells. Six tie cells whose every load was a used spare
-keep their output net with no load, since a cell with nothing connected drops
-out of the netlist, and the sign-off frozen check then counts it as removed. 768 spares stay free; runs/eco1_spares.rst gives
-the used ones and the free ones by region.
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - used
-     - free
-   * - band east (enhanced link)
-     - 16 ``nor2_1``, 8 each of ``nand2_1``, ``mux2_1``, ``a21o_1``
-     - 235
-   * - north centre (core link)
-     - 4 ``nor2_1``, 2 each of ``nand2_1``, ``mux2_1``, ``a21o_1``
-     - 44
-   * - every other region
-     - none
-     - 489
-
-The changed nets lose their wires and are routed again between
-``global_route -start_incremental`` and ``-end_incremental``, and then by
-``detailed_route``. No cell is added, so a net that breaks the antenna rule is
-mended in metal. ``repair_antennas -jumper_only`` is tried first. It places a
-jumper on the layer above a long run, and on a vertical Metal4 run that layer
-is the horizontal Metal5, so it inserts none there. The net then gets new
-guides: its other pins in one box on Metal1 to Metal4, a vertical run on
-Metal4 in the driver's column and a horizontal run on Metal3 in the failing
-pin's row. The long run thus joins the driver on the layer where it reaches
-the failing gate, and the driver's diffusion protects it.
+Release 1.2 made an extrinsic field of -32 an erasure that is written as
+prior 0 (doc/interface.rst, Erasure code) as ECO 1, in metal on 50 of release
+1.1's spare cells. Release 2.0 has the rule in the RTL: each field's clip in
+``dmap_ext_link`` tests for ``100000`` ahead of its limits. The spare-mapping
+script of that ECO stays as scripts/spare_eco.tcl, the pattern for a later
+metal-only ECO on release 2.0's spares. It takes the nearest free spare of
+each kind to a change, moves the loads, routes the changed nets again between
+``global_route -start_incremental`` and ``-end_incremental`` and mends antenna
+faults in metal. runs/release_1_2.rst records the ECO as it was made.
 
 Kit-dependent settings
 ----------------------

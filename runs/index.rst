@@ -216,6 +216,26 @@ the seven macros, and a final count leaves out fill.
      - 0 router, sign-off drc passed (main rules)
      - 54,725 final, the same DEFs as record-1.2's
      - release_1_2.rst
+   * - reading-1.2-10ns
+     - release-1.2's routed ECO database timed at 10.00 ns with its
+       sign-off parasitics; a reading, no flow run
+     - -0.392
+     - -0.723
+     - not read
+     - not run
+     - not run
+     - 54,725 final
+     - timing_10ns.rst
+   * - place-100mhz
+     - placement of release 2.0's sources at 10.00 ns with release 1.x's
+       floorplan and settings, ``make place THREADS=4``
+     - -0.109
+     - -34.47
+     - -0.105
+     - not run
+     - not run
+     - 47,003 synthesized, 53,330 placed
+     - timing_10ns.rst
 
 Four records belong to no single run: planted_faults.rst shows each own check
 failing once on a planted fault, handoff_reading.rst reads the hand-off views
@@ -229,7 +249,10 @@ measured at seven transitions, and the view against flat reading of both
 levels at the slow and fast corners.
 
 Mutant survivors of the bench, from the mutant check on the RTL and bench of
-release 1.0 (the bench is unchanged since):
+release 1.0. The default draw on release 2.0's sources, with ECO 1 folded in
+and the bench at 10.00 ns, catches 29 of 30 and 19 of 20 in control logic,
+with the same two survivors, 22 and 109 (``make function``, run in CI).
+Draws 2 and 3 were not drawn again on release 2.0's sources.
 
 .. list-table::
    :header-rows: 1
