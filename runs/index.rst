@@ -236,6 +236,16 @@ the seven macros, and a final count leaves out fill.
      - not run
      - 47,003 synthesized, 53,330 placed
      - timing_10ns.rst
+   * - groute-100mhz
+     - place-100mhz's database through the clock tree and global route,
+       ``make groute THREADS=4``, release 1.x's settings
+     - +0.002 (global-route estimate)
+     - 0
+     - +0.016
+     - 0
+     - not run
+     - not read
+     - timing_10ns.rst
 
 Four records belong to no single run: planted_faults.rst shows each own check
 failing once on a planted fault, handoff_reading.rst reads the hand-off views

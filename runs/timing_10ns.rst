@@ -156,6 +156,44 @@ East link, place-100mhz, passing at +0.211 ns: the same gates as in the
 routed path, where placement has put a buffer behind the NAND2, which then
 takes 0.177 ns.
 
+Clock tree and global route
+---------------------------
+
+Run groute-100mhz took place-100mhz's database on through the clock tree
+and global route (``make groute THREADS=4``), again with release 1.x's
+settings. The stages' own slack reports, before and after each stage's
+repair (slow corner setup, fast corner hold, propagated clocks, placement
+estimate after the tree and global-route estimate after routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, TNS (ns)
+     - hold WNS, TNS (ns)
+   * - clock tree, before repair
+     - -0.111, -0.111
+     - -0.065, -0.869
+   * - clock tree, repaired
+     - +0.159, 0
+     - +0.051, 0
+   * - global route, before repair
+     - -0.356, -2.933
+     - -0.272, -9.568
+   * - global route, repaired
+     - +0.002, 0
+     - +0.016, 0
+
+Global route ends with no overflow on any layer (Metal2 27%, Metal3 28%).
+The tree gives the SRAMs a lead of 0.79 to 0.87 ns over the register mean
+at the slow corner, as in release 1.1, and the SRAM reads then pass. Every
+worst path after the tree is ``edec_llr_ready`` into the enhanced queue:
+``reserved[3]`` at +0.159 ns after the tree, and the queue's head clock gate
+at +0.002 ns after global route, whose clock arrives 0.92 ns ahead of the
+3.307 ns mean that the port budget counts from. These are estimates. The
+same ready path reads +0.211 ns on the placed database with ideal clocks and
+-0.392 ns on release 1.2's routed and extracted database.
+
 Reading
 -------
 
@@ -179,17 +217,20 @@ release 1.1's macro clock lead of 0.78 to 0.85 ns over the register mean.
 The placed design fails on the SRAM reads alone, because ideal clocks give
 the macros no lead. All six 2048x64 macros fail by 0.09 to 0.109 ns (224
 window and 128 enhanced-prior capture flops), and the 1024x64 core priors
-pass. With the lead that the clock-tree script plans, they would pass by
-about the lead less 0.109 ns. At placement the east link passes by +0.211
-ns with ideal clocks. The routed reading shows that the tree's skew at the
+pass. After the tree, whose script gives the macros their lead, they pass
+(groute-100mhz). At placement the east link passes by +0.211 ns with ideal
+clocks. The routed reading shows that the tree's skew at the
 capture registers and the wire load behind the NAND2 take that margin and
 more.
 
 So the grade is decided by the east link and then by the macro lead and the
-reducer's compare tree, not by the register paths as a whole. The
-placement's hold misses are those of every placement before the tree and
-hold repair, and were not read further.
+reducer's compare tree, not by the register paths as a whole. With the clock
+tree built, the folded sources on release 1.x's settings come within 2 ps
+of 10.00 ns at global route, and the east link's ready path into the
+enhanced queue is again the worst. The placement's hold misses are those of
+every placement before the tree and hold repair, and were not read further.
 
-Not read: hold at the fast corner on release 1.2's database, mode ``shift``
-at 10.00 ns (its period stays 40 ns), and the placed design with the clock
-tree built.
+Not read: hold at the fast corner on release 1.2's database, mode
+``shift`` at 10.00 ns (its period stays 40 ns), and groute-100mhz's
+failing paths by class, since the script reads placement estimates and not
+the global route's. Nothing of release 2.0 was routed in detail.

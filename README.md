@@ -24,8 +24,8 @@ at the chip's top level and at both decoders, cycle for cycle. Its outline,
 pins and pin order are release 1.0's, held by the sign-off frozen check.
 The decoder links keep release 1.x's outside delays in ns (doc/plan.rst,
 Timing budget at 100 MHz). So far the sources are folded, the bench passes
-every run at 10.00 ns, and the flow has placed the design with release
-1.x's floorplan and settings. The design does not yet meet 10.00 ns
+every run at 10.00 ns, and the flow has placed and globally routed the
+design with release 1.x's floorplan and settings. The design does not yet meet 10.00 ns
 (runs/timing_10ns.rst), and signoff/pending lists the setup miss.
 
 ## Targets and results
@@ -36,8 +36,8 @@ release-1.2 (the ECO level `dmap_eco1`).
 
 | target | specification, release 2.0 | release 2.0 (main) | release 1.2 |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 100 MHz, WNS >= 0 | placed, ideal clocks: WNS -0.109 ns, TNS -34.47 ns (run place-100mhz); release 1.2's routed database at 10.00 ns: WNS -0.392 ns (run reading-1.2-10ns) | 88 MHz: WNS +0.927 ns in mode func, +5.834 ns in mode shift, routed and extracted |
-| hold | >= 0 at every corner | not read on a layout | +0.075 ns (fast corner, both modes) |
+| core clock, slow corner with 5% OCV | 100 MHz, WNS >= 0 | placed, ideal clocks: WNS -0.109 ns, TNS -34.47 ns (run place-100mhz); after the tree and global route, repaired: +0.002 ns on the global-route estimate (run groute-100mhz); release 1.2's routed database at 10.00 ns: WNS -0.392 ns (run reading-1.2-10ns) | 88 MHz: WNS +0.927 ns in mode func, +5.834 ns in mode shift, routed and extracted |
+| hold | >= 0 at every corner | +0.016 ns at the fast corner on the global-route estimate (run groute-100mhz) | +0.075 ns (fast corner, both modes) |
 | decoder link budgets | 7.384 ns outside on `edec_*`, 4.544 ns on `cdec_*` | in the constraints; the `--early` run in CI passes | 65% and 40% of 11.36 ns (the same ns) |
 | window throughput | <= 132,000 cycles | 131,736 cycles (`bench_window_cycles` at 10.00 ns, CI) | 131,736 cycles |
 | read-to-LLR latency | 13 cycles, bound 14 | 13 cycles on every beat of both links (`make latency`, CI) | 13 cycles |
@@ -150,10 +150,12 @@ command, which is the project's sign-off.
 ## Known gaps
 
 - Release 2.0 does not meet 10.00 ns yet. Placed with release 1.x's
-  floorplan and settings, the SRAM reads miss with ideal clocks, and
-  release 1.2's routed database misses at 10.00 ns on register paths and on
-  the east link (runs/timing_10ns.rst). The timing work has not started.
-- Release 2.0 has not been routed, so hold, IR drop, electromigration,
+  floorplan and settings, the SRAM reads miss with ideal clocks; after the
+  tree and global route the design passes by 2 ps on estimates, with the
+  east link worst; and release 1.2's routed database misses 10.00 ns by
+  0.392 ns on the east link (runs/timing_10ns.rst). The timing work has not
+  started.
+- Release 2.0 has not been routed in detail, so hold, IR drop, electromigration,
   power, DRC, LVS, antennas and both port results are not measured on it.
   The kit's tightened antenna deck has not run on a release 2.0 GDS.
 - The placement stage puts 808 spare cells where release 1.1 had 818, from
