@@ -159,7 +159,10 @@ command, which is the project's sign-off.
   power, DRC, LVS, antennas and both port results are not measured on it.
   The kit's tightened antenna deck has not run on a release 2.0 GDS.
 - The placement stage puts 808 spare cells where release 1.1 had 818, from
-  the same script on the folded netlist. The count was not traced.
+  the same script on the folded netlist: 140 grid clusters where route-6 had
+  142, with the same five site clusters. The grid drops a point that snaps
+  to no free site or has no logic within reach, and which of the two tests
+  dropped the two points was not traced.
 - doc/integration.rst describes release 1.2's hand-off set at 88 MHz.
 - The sign-off IR check feeds each rail over all 47 of its TopMetal1 pin
   shapes, which is more than a chip grid may give, and the grid
