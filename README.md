@@ -11,7 +11,8 @@ synthesizes on sky130 as a reference.
 
 ![placed layout at 100 MHz](runs/place_100mhz.png)
 
-The picture is the placed design of run place-100mhz (runs/index.rst), the
+The picture is the placed design of run place-100mhz (runs/index.rst), drawn
+by flow/layout_image.py in the placement stage from the placed DEF, with the
 release 2.0 sources at 10.00 ns on release 1.x's floorplan: window memories
 west, enhanced priors east, core priors in the south row, logic in the
 central band.
