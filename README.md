@@ -197,6 +197,10 @@ command, which is the project's sign-off.
   rely on `find_timing_paths` with a clock as `-to`. Only one input is read
   against flat timing (`make view-flat`), and `scan_en`'s hold against
   `cell_clk` keeps its scalar, since the constraints false-path it.
+- `make -n signoff` is no dry run: the recipe line that runs the sign-off
+  command also calls `$(MAKE)` for the own checks, so make runs it, and with
+  `--record` a failing run rewrites runs/signoff.csv with the figures it
+  did measure.
 - `global_connect` leaves `dont_touch` cells out, so the spares get their
   supply pins only in the final stage, and the IR estimates of the earlier
   stages leave their leakage out.
