@@ -481,9 +481,9 @@ Resets
 Both reset ports are active low and asynchronous. Each is released through
 two-flop synchronizers inside the block, so the top level may release them
 at any time. ``cell_rst_n`` and ``core_rst_n`` must each stay low for at
-least 150 ns with both clocks running (nine ``cell_clk`` periods, 14
-``core_clk`` periods), which covers every synchronizer and the cell input
-queue between the clocks.
+least 150 ns with both clocks running (15 ``core_clk`` periods at
+10.00 ns, 8.3 ``cell_clk`` periods at 18.08 ns), which covers every
+synchronizer and the cell input queue between the clocks.
 
 ``core_rst_n`` must also reset both LDPC decoders. Extrinsic beats carry
 no cell number, so an old beat returned after the reset would shift every

@@ -13,7 +13,7 @@ Ports
 
 All handshakes are valid/ready: a beat transfers on a rising clock edge
 where both are high. Once valid is high it stays high with stable data until
-the beat transfers.
+the beat transfers. The block never waits for ready before raising valid.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +316,10 @@ sends at full rate sees ``*_ext_ready`` low for one or two cycles at a
 time.
 
 A write-back more than two passes behind the reads could alias the pass
-count, so a first-pass read also waits while either link's write-back is
-three passes behind. This happens only with one-pass windows and a decoder
-far slower than its turnaround budget.
+count, so a first-pass read of pass n, counting passes over all windows,
+waits until both links have written every beat of pass n - 3. This happens
+only with one-pass windows and a decoder far slower than its turnaround
+budget.
 
 Erasure code
 ~~~~~~~~~~~~
@@ -370,7 +371,7 @@ passes takes at most 132,000 cycles from the first LLR beat of one window
 to that of the next, provided the next window is complete in memory.
 
 An LLR beat is valid at the port 13 cycles after its cell's memory read is
-issued, when the output queue is empty and the link is ready.
+issued, when the output queue is empty, whether or not the link is ready.
 
 Reads after a stall. Reads are at least four cycles apart, but a read that
 was held back does not wait for that four-cycle spacing to come round
@@ -385,9 +386,10 @@ again. It is issued as soon as its cause clears:
    * - room in an output queue
      - two cycles after the beat that makes room leaves the port
      - 15 cycles after that beat left
-   * - the priors of cell 0 at a pass turnaround, when both of its
-       extrinsic beats are taken after the previous pass's last LLR beat
-     - three cycles after the later of the two is taken
+   * - the priors of its cell on a later pass, at a pass turnaround or in
+       mid-pass
+     - three cycles after the later of the cell's two extrinsic beats is
+       taken
      - 16 cycles after that beat was taken
 
 For example, when both decoders hold ready low for 60 cycles or more in the
@@ -403,7 +405,8 @@ the other is demapped. When a window's last pass has issued its last read,
 its memory is free for the next fill. A window is demapped as soon as it is
 complete and the previous window's last read has issued. If the filling
 window is complete while the other is still in use, the input queue fills
-and ``cell_ready`` falls until a window memory is free.
+and ``cell_ready`` falls until a window memory is free. Apart from reset and
+the cycles after its release, ``cell_ready`` is low only then.
 
 Where requests meet on one memory:
 
@@ -431,7 +434,8 @@ Resets
 ``core_rst_n`` and ``cell_rst_n`` are asserted asynchronously and released
 through two-flop reset synchronizers in their own clock domains. Both clocks
 must run while either reset is low. Each reset must stay low for at least
-150 ns (nine ``cell_clk`` periods, 15 ``core_clk`` periods).
+150 ns (15 ``core_clk`` periods at 10.00 ns, 8.3 ``cell_clk`` periods at
+18.08 ns).
 
 The cell input queue, the packet parser and the window fill form one group
 that either reset clears. Each side of this group sees both reset ports
@@ -457,7 +461,10 @@ neither reset clears a flop asynchronously in the other domain.
      - ``cell_ready`` falls at once and the cell side is cleared. Within
        four ``core_clk`` cycles the core side stops taking cells and drops
        the partly filled window and any packet in progress. A window that
-       is complete or being demapped carries on, with its configuration.
+       is being demapped, or whose last cell was taken at least two
+       ``core_clk`` cycles before ``cell_rst_n`` falls, carries on with its
+       configuration. A window whose last cell was taken later is either
+       demapped or dropped whole.
    * - both together
      - Everything is cleared.
 
