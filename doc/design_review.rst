@@ -53,11 +53,13 @@ another script is named.
        asynchronously, so two Gray bits could change at once and the core
        side could read a stale entry.
      - high
-     - The FIFO group is cleared by either port, each side on its own clock
-       from synchronized copies of both ports, with no asynchronous clear
-       on the Gray pointers. Cells accepted before the core reset reaches
-       the cell side are discarded, and the block waits for a
-       configuration packet after any reset.
+     - Each side of the FIFO group acts on its own clock from synchronized
+       copies of both ports, with no asynchronous clear on the Gray
+       pointers. Either port stops the FIFO and clears the parser and fill;
+       only the cell reset empties the FIFO. Beats accepted before the core
+       reset reaches the cell side stay queued and are parsed after the
+       release, and the parser waits for a configuration packet after any
+       reset.
      - ``reset_core``, ``reset_cell``, ``reset_sweep``, ``reset_both``
    * - R5
      - Extrinsic ready that is high only while write-back is expected
@@ -107,9 +109,11 @@ another script is named.
        sequencer sampled its handover.
      - high
      - Neither reset clears a flop of the other domain asynchronously. Each
-       domain clears its side of the FIFO group on its own clock from
-       synchronized reset ports, and the minimum reset length of 150 ns
-       covers the two synchronizers and the pointer clear.
+       domain stops or clears its side of the FIFO group on its own clock
+       from synchronized reset ports, and the minimum reset length of 150 ns
+       covers the two synchronizers and the pointer clear. The cell side
+       therefore sees a core reset only after two or three of its edges;
+       the beats that it takes meanwhile are kept, not dropped (R4).
      - ``reset_core``, ``reset_cell``, ``reset_sweep``
    * - R11
      - After a core reset alone the equalizer continued mid-window, and the

@@ -492,6 +492,17 @@ configuration packet arrives, so the equalizer must send a packet ahead of
 every window. Gimhae-DMAP interface, section Resets, gives what each reset
 does alone.
 
+A core reset alone differs between releases. In release 2.0 the cell input
+queue keeps the beats that it takes until ``cell_ready`` falls, up to four
+``cell_clk`` cycles after ``core_rst_n`` falls, and parses them after the
+release, so the equalizer, which does not see ``core_rst_n``, loses no beat
+that it sent after the fall. Only ``cell_rst_n`` empties the queue, so at
+power-up both reset ports must be asserted. Releases 1.0 to 1.2 discard
+the beats taken in those cycles: a window whose header is among them is
+lost whole, and the equalizer cannot tell. With those releases, the top
+level should assert ``cell_rst_n`` with ``core_rst_n``, or restart the
+equalizer's stream after a core reset.
+
 In mode ``shift`` the reset ports bypass the synchronizers and reach every
 register of their domain, so the tester must hold both high while it
 shifts.

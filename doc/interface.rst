@@ -437,10 +437,12 @@ must run while either reset is low. Each reset must stay low for at least
 150 ns (15 ``core_clk`` periods at 10.00 ns, 8.3 ``cell_clk`` periods at
 18.08 ns).
 
-The cell input queue, the packet parser and the window fill form one group
-that either reset clears. Each side of this group sees both reset ports
-through its own two-flop synchronizers and is cleared on its own clock, so
-neither reset clears a flop asynchronously in the other domain.
+The cell input queue, the packet parser and the window fill form one group.
+Each side of this group sees both reset ports through its own two-flop
+synchronizers and acts on its own clock, so neither reset clears a flop
+asynchronously in the other domain. Either reset stops the queue and clears
+the parser and the fill; only ``cell_rst_n`` empties the queue. At power-up
+both reset ports must be asserted.
 
 .. list-table::
    :header-rows: 1
@@ -451,11 +453,14 @@ neither reset clears a flop asynchronously in the other domain.
      - Every ``core_clk`` flop outside the cell input group is cleared at
        once: windows, configuration, passes, output queues and write-back.
        ``cdec_*`` and ``edec_*`` valid and ready outputs are low while it is
-       asserted. The core side of the group is cleared within four
-       ``core_clk`` cycles. On the cell side, ``cell_ready`` falls within
-       four ``cell_clk`` cycles, and cell beats accepted in that time are
-       discarded. The core reset must also
-       reset both decoders, which drop partial codewords and pending
+       asserted. Within four ``core_clk`` cycles the core side of the
+       group stops taking beats from the queue and drops the partly filled
+       window and any packet in progress. On the cell side, ``cell_ready``
+       falls within four ``cell_clk`` cycles. Every beat taken after
+       ``core_rst_n`` falls, and every earlier one that the core side had
+       not yet taken, stays in the queue and is parsed after the release,
+       in order, as the first beats after the reset. The core reset must
+       also reset both decoders, which drop partial codewords and pending
        extrinsic beats.
    * - ``cell_rst_n`` alone
      - ``cell_ready`` falls at once and the cell side is cleared. Within

@@ -224,14 +224,25 @@ port seen from the other domain, pass through two-flop synchronizers, and
 each crossing is bounded by a maximum delay of one ``core_clk`` period.
 
 Each reset port clears its own domain asynchronously through a reset
-synchronizer. The FIFO, the parser and the window fill form a group that
-either port clears, and each side of the group is cleared on its own clock
-from synchronized copies of both ports. The Gray pointers are kept free of any
+synchronizer. The FIFO, the parser and the window fill form a group, and each
+side of the group acts on its own clock from synchronized copies of both
+ports. Either port stops the FIFO (``cell_ready`` low, no pop) and clears the
+parser and the fill; only the cell reset clears the FIFO's pointers. The beats
+that the cell side takes before it sees a core reset therefore stay queued and
+are parsed after the release. The Gray pointers are kept free of any
 asynchronous clear, because a pointer that jumped between clock edges could
 be read through a synchronizer as entries that were never written. The
 minimum reset length of 150 ns covers the worst case, in which one side sees
 the reset three cycles late and then needs three cycles of the other clock
 to see the cleared pointer, about 100 ns in all.
+
+One case is left to the synchronizers' resolution. When ``core_rst_n`` falls
+just before a ``core_clk`` edge, the core side may see it one cycle late. If a
+``cell_clk`` edge in the same short interval takes a beat whose pointer the
+core side sees in time, the parser takes that beat before it stops and the
+beat is dropped with the parser's state. The fall, the taking edge and the
+late resolution must all meet within one flop's resolution window of the same
+``core_clk`` edge. RTL simulation does not model this, and no test covers it.
 
 Mode ``func`` has ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has
 ``test_mode`` at 1, both clocks at 40 ns and ``scan_en`` timed. In test mode

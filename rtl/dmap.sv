@@ -45,6 +45,8 @@ module dmap (
   logic core_side_core_rst_n;
   logic cell_group_clear;
   logic core_group_clear;
+  logic cell_fifo_clear;
+  logic core_fifo_clear;
 
   dmap_reset_sync u_core_reset_sync (
     .clock       (core_clk),
@@ -60,9 +62,11 @@ module dmap (
     .reset_out_n (cell_reset_n)
   );
 
-  // The FIFO, parser and fill are cleared by either reset port, seen through
-  // synchronizers in each domain, so no flop of the group is ever cleared
-  // asynchronously from the other domain.
+  // Each side of the cell input group sees both reset ports through its own
+  // synchronizers, so no flop of the group is ever cleared asynchronously from
+  // the other domain. Either port stops the FIFO and clears the parser and fill;
+  // only the cell reset empties the FIFO, so the beats taken before the cell side
+  // sees a core reset are parsed after the release.
   dmap_sync u_cell_side_cell_reset (
     .clock    (cell_clk),
     .data_in  (cell_rst_n),
@@ -89,6 +93,8 @@ module dmap (
 
   assign cell_group_clear = !(cell_side_cell_rst_n && cell_side_core_rst_n);
   assign core_group_clear = !(core_side_cell_rst_n && core_side_core_rst_n);
+  assign cell_fifo_clear = !cell_side_cell_rst_n;
+  assign core_fifo_clear = !core_side_cell_rst_n;
 
   // cell input
   logic         head_valid;
@@ -102,13 +108,15 @@ module dmap (
   dmap_cell_fifo u_cell_fifo (
     .cell_clock   (cell_clk),
     .cell_reset_n (cell_reset_n),
-    .cell_clear   (cell_group_clear),
+    .cell_clear   (cell_fifo_clear),
+    .cell_stop    (cell_group_clear),
     .cell_valid   (cell_valid),
     .cell_ready   (cell_ready),
     .cell_cfg     (cell_cfg),
     .cell_data    (cell_data),
     .core_clock   (core_clk),
-    .core_clear   (core_group_clear),
+    .core_clear   (core_fifo_clear),
+    .core_stop    (core_group_clear),
     .head_valid   (head_valid),
     .head_data    (head_data),
     .pop          (head_pop)

@@ -1,11 +1,16 @@
 // Cell input FIFO from cell_clk to core_clk, 16 entries with Gray-coded pointers.
-// Each side is cleared synchronously by its own group clear, so neither pointer
-// ever changes between edges of its clock. cell_ready alone also has an
-// asynchronous clear, so that no beat is taken while the cell side is in reset.
+// Only the cell reset empties it: each side clears its pointer synchronously on
+// its own clock, so neither pointer ever changes between edges of its clock.
+// Either reset stops it: cell_ready is low while the cell side sees a reset, and
+// nothing leaves while the core side sees one. Beats that the cell side takes
+// before it sees a core reset therefore stay queued and leave after the release.
+// cell_ready alone also has an asynchronous clear from the cell reset, so that no
+// beat is taken while the cell side is in reset.
 module dmap_cell_fifo (
   input  logic        cell_clock,
   input  logic        cell_reset_n,
   input  logic        cell_clear,
+  input  logic        cell_stop,
   input  logic        cell_valid,
   output logic        cell_ready,
   input  logic        cell_cfg,
@@ -13,6 +18,7 @@ module dmap_cell_fifo (
 
   input  logic        core_clock,
   input  logic        core_clear,
+  input  logic        core_stop,
   output logic        head_valid,
   output logic [28:0] head_data,
   input  logic        pop
@@ -59,7 +65,7 @@ module dmap_cell_fifo (
     if (!cell_reset_n) begin
       cell_ready <= 1'b0;
     end else begin
-      cell_ready <= !cell_clear && !full_next;
+      cell_ready <= !cell_stop && !full_next;
     end
   end
 
@@ -70,7 +76,7 @@ module dmap_cell_fifo (
   );
 
   // read side
-  assign head_valid = !core_clear && read_gray != write_gray_synced;
+  assign head_valid = !core_stop && read_gray != write_gray_synced;
   assign head_data = entry[read_count[3:0]];
   assign read_count_next = read_count + 5'(pop);
 

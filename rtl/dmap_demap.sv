@@ -299,7 +299,8 @@ module dmap_demap #(
   end
 
   // The read-to-beat distance is checked as two cycles on the issue side and the rest from the cell.
-  // Each span is shorter than the 14-cycle minimum reset, so no cell from before a reset is seen.
+  // Each span is shorter than the minimum reset of 150 ns (15 cycles at 10.00 ns), so no cell from
+  // before a reset is seen.
 
   // cell timing expected from the issue side
   cell_follows_issue: assert property (@(posedge clock) disable iff (!reset_n)

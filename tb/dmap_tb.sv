@@ -208,6 +208,11 @@ module dmap_tb;
   bit equalizer_follows_reset;
   bit equalizer_withdraw;
   int accepted;
+  // beats taken and not yet parsed, with the core_clk edge on which each leaves the queue
+  logic [28:0] taken_queue [$];
+  longint taken_due [$];
+  bit [1:0] core_side_core_seen;
+  bit [1:0] core_side_cell_seen;
   event header_sent;
   logic [28:0] next_beat;
 
@@ -288,12 +293,11 @@ module dmap_tb;
   always @(posedge cell_clk) begin
     if (cell_valid && cell_ready) begin
       accepted++;
-      // Beats taken while the core reset is low are discarded by the block.
-      if (core_rst_n && cell_rst_n)
-        parse_beat(cell_cfg, cell_data);
+      taken_queue.push_back({cell_cfg, cell_data});
+      taken_due.push_back(core_cycle + 3);
+      if (cell_cfg && cell_data[27:20] == 8'(HEADER_CODE))
+        -> header_sent;
     end
-    if (!core_rst_n || !cell_rst_n)
-      parser_reset();
 
     // an offered beat stays until it is taken, unless the equalizer itself is reset
     if (!cell_valid || cell_ready || equalizer_withdraw) begin
@@ -336,6 +340,30 @@ module dmap_tb;
     end else begin
       cell_released_edges = 0;
       cell_ready_seen = 1'b0;
+    end
+  end
+
+  // Core side of the cell input group, as the interface's Resets section gives it. Each reset
+  // port is seen two core_clk edges late. Either port stops the input queue and clears the
+  // parser and the window fill; only the cell reset empties the queue. A beat that the cell
+  // side took leaves the queue on the third core_clk edge after the cell_clk edge that took
+  // it, or, after a stop, one beat an edge in order. The model assumes that the window fill
+  // takes every cell at once: the bench places core resets only while a window memory is free.
+  always @(posedge core_clk) begin
+    logic [28:0] beat;
+    if (core_side_core_seen[1] && core_side_cell_seen[1] && taken_queue.size() > 0
+        && taken_due[0] <= core_cycle + 1) begin
+      beat = taken_queue.pop_front();
+      void'(taken_due.pop_front());
+      parse_beat(beat[28], beat[27:0]);
+    end
+    core_side_core_seen = {core_side_core_seen[0], core_rst_n};
+    core_side_cell_seen = {core_side_cell_seen[0], cell_rst_n};
+    if (!core_side_core_seen[1] || !core_side_cell_seen[1])
+      parser_reset();
+    if (!core_side_cell_seen[1]) begin
+      taken_queue.delete();
+      taken_due.delete();
     end
   end
 
@@ -1291,6 +1319,42 @@ module dmap_tb;
     wait_equalizer_idle();
   endtask
 
+  // A packet and some cells of its window
+  task automatic push_fragment_cells(int count);
+    packet_t packet;
+    packet = random_packet(1);
+    push_packet(packet);
+    push_cells(packet, count, 1'b0);
+  endtask
+
+  // A window whose header is on the port, with cell_ready high, when core_rst_n falls alone
+  // for the minimum length, before the cell_clk edge that takes the header. The equalizer goes
+  // on. The cell side takes the header and the beats after it until it sees the reset, and the
+  // block must parse them after the release, so that the window is demapped in full.
+  task automatic reset_at_header(packet_t packet);
+    int taken_before;
+    int offset_ps;
+    push_window(packet);
+    while (!(cell_valid && equalizer_queue.size() == 8 + CELLS)) begin
+      @(posedge cell_clk);
+      #0.001;
+    end
+    if (!cell_cfg || cell_data != packet[0] || !cell_ready || !core_rst_n || !cell_rst_n)
+      fail("bench: the window's header is not offered to a ready port");
+    taken_before = accepted;
+    offset_ps = 40 * (below(17000) / 40) + 3;
+    #(offset_ps / 1000.0);
+    assert_reset(1'b1, 1'b0);
+    @(posedge cell_clk);
+    #0.001;
+    if (accepted != taken_before + 1)
+      fail("bench: the header was not taken on the edge after the core reset fell");
+    #((150000 - 18081 + offset_ps) / 1000.0);
+    core_rst_n = 1'b1;
+    $display("header reset: core_rst_n fell %0d ps after the header was offered, %0d beats taken in the reset",
+             offset_ps + 1, accepted - taken_before);
+  endtask
+
   // Beats taken from one fragment until the stalled block drops cell_ready for good
   task automatic count_until_stall(output int count);
     int start;
@@ -1315,14 +1379,16 @@ module dmap_tb;
     for (int step = 0; step < 18; step++)
       sweep_reset(step % 3 != 1, step % 3 != 0, step);
 
-    // a core reset with the first header already offered
+    // a core reset with a packet already offered, then one between the offer of the next
+    // window's header and the cell_clk edge that takes it
     wait_equalizer_idle();
     after_cell_edge(below(18080));
     assert_reset(1'b1, 1'b0);
     #100.0;
-    push_window(random_packet(2));
+    push_fragment_cells(200 + below(200));
     #50.0;
     core_rst_n = 1'b1;
+    reset_at_header(random_packet(2));
 
     // first window demapped while cell resets cut the next fill short
     while (beats_checked[CORE_LINK] == 0)

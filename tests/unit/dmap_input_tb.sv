@@ -55,9 +55,9 @@ module dmap_input_tb;
   logic         snapshot_window;
 
   dmap_cell_fifo u_fifo (
-    .cell_clock(cell_clk), .cell_reset_n(cell_reset_n), .cell_clear(cell_clear),
+    .cell_clock(cell_clk), .cell_reset_n(cell_reset_n), .cell_clear(!cell_side_cell), .cell_stop(cell_clear),
     .cell_valid(cell_valid), .cell_ready(cell_ready), .cell_cfg(cell_cfg), .cell_data(cell_data),
-    .core_clock(core_clk), .core_clear(core_clear), .head_valid(head_valid), .head_data(head_data), .pop(pop));
+    .core_clock(core_clk), .core_clear(!core_side_cell), .core_stop(core_clear), .head_valid(head_valid), .head_data(head_data), .pop(pop));
 
   dmap_parser u_parser (
     .clock(core_clk), .clear(core_clear), .scan_en(1'b0), .head_valid(head_valid), .head_data(head_data),
