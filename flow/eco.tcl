@@ -14,6 +14,10 @@ set block [ord::get_db_block]
 set summary [open $reports/6_eco_slack.rpt w]
 report_slack_summary $summary before
 
+# Each path below writes the parasitics of the database that it writes, so the next stage
+# never reads those of an earlier database left in the build folder.
+file delete -force $build_dir/6_eco_slow.spef $build_dir/6_eco_fast.spef
+
 proc electrical_violations {file} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
     set handle [open $file]
@@ -32,10 +36,13 @@ set electrical [electrical_violations $reports/6_eco_electrical_before.rpt]
 puts $summary "electrical violations before $electrical"
 
 if {!$failing && !$electrical} {
-    # Nothing fails, so the routed database passes on unchanged.
-    puts $summary "no repair needed"
+    # Nothing fails, so the routed database passes on unchanged, with its parasitics.
+    puts $summary "no repair needed: the routed database and its parasitics pass on unchanged"
     close $summary
     write_db $build_dir/6_eco.odb
+    foreach corner {slow fast} {
+        file copy -force $build_dir/6_route_$corner.spef $build_dir/6_eco_$corner.spef
+    }
     report_run "eco"
     exit
 }
