@@ -105,14 +105,14 @@ the content of its inputs changes.
 | `make cts`, `make groute`, `make route`, `make eco`, `make fanout`, `make final` | `5_cts.odb` to `6_final.odb`, `6_final.v` and `6_final.gds`; `make fanout` splits drivers that antenna diodes took over the fanout limit |
 | `make views`, `make timing` | Liberty views at three corners and the LEF abstract in `build/dmap_100mhz/views/`, routed timing reports by mode |
 | `make signoff` | the flow to GDS, views and timing, then `signoff` on `dmap_100mhz` with `--record` (its rows of `runs/signoff.csv` are rewritten), then the own checks |
-| `make own-checks` | latency, four-state (RTL, synthesized and final netlists), scan shift, TopMetal2, the IHP against sky130 comparison on the synthesized and final netlists (`port-compare-final`), the kit comparison, the grid electromigration check (`em-check`, which reads the sign-off run's IR currents), the spare check (`spares`) and the view against flat reading (`view-flat`) |
+| `make own-checks` | latency, four-state (RTL, synthesized and final netlists), scan shift, TopMetal2, the IHP against sky130 comparison on the synthesized and final netlists (`port-compare-final`), the kit comparison, the grid electromigration check (`em-check`, which reads the sign-off run's IR currents), the spare check (`spares`), the view against flat reading (`view-flat`) and the kit's tightened antenna deck on the final GDS (`strict-antenna`, about 40 minutes) |
 | `make handoff` | the hand-off set in `build/handoff/`: database, GDS, netlists with and without supply pins, SPEF and Liberty at three corners, SDC of each mode, LEF abstract with antenna figures, the enhanced link's pin order and the spare list; it also runs `make liberty-arcs`, which holds every clock-to-output arc of the views within 5 ps of the routed delay |
 | `make integration-tables` | the generated tables of doc/integration.rst, from the hand-off set |
 | `make reference` | sky130 reference netlist `build/reference/dmap_sky130.v` |
 | `make kit-diff` | only the memory and clock-gate wrappers differ between kits |
 | `make timing-classes` | a reading: the failing setup endpoints of a database at the slow corner in mode func, sorted by cause (runs/timing_10ns.rst) |
 | `make frozen-start RELEASE_ODB=...` | rewrites signoff/release_1_0.def, the start of the sign-off frozen check, from a released final database |
-| `make mask-diff MASK_DIFF_REFERENCE=...`, `make strict-antenna` | a GDS against a release's layer by layer, for a metal-only ECO; the kit's tightened antenna deck on the final GDS (about 40 minutes) |
+| `make mask-diff MASK_DIFF_REFERENCE=...`, `make strict-antenna` | a GDS against a release's layer by layer, for a metal-only ECO; the kit's tightened antenna deck on the final GDS alone |
 | `make model-check` | reference model self-test and the committed case |
 | `make function` | `signoff` on lock, design, bench, coverage and mutants |
 | `make ci` | what CI runs: the model's self-test, the kit comparison, latency, four-state on RTL and the synthesized netlist, `make function`, the flow through placement with the floorplan check, scan shift on the placed database and the `--early` run, `CI_JOBS` (default 3) targets side by side |
@@ -158,7 +158,15 @@ command, which is the project's sign-off.
   started.
 - Release 2.0 has not been routed in detail, so hold, IR drop, electromigration,
   power, DRC, LVS, antennas and both port results are not measured on it.
-  The kit's tightened antenna deck has not run on a release 2.0 GDS.
+- The kit's tightened antenna deck (`make strict-antenna`) fails on the
+  signed-off releases' GDS: on release 1.2's ECO GDS, 4 SRAM input gates
+  inside `u_prior_enh_low` reach ratios of 222.1 to 227.0, over the 220
+  that may stand against the limit of 200, and 8 more stand at 202.0 to
+  217.7; release 1.1's GDS gives the same gates and ratios
+  (runs/release_1_2.rst). Release 1.x's `make signoff` did not run the
+  check. On main, `make signoff` runs it among the own checks, so a passing
+  `make signoff` includes it; it has not yet run on a release 2.0 GDS, and
+  signoff/pending lists the miss.
 - The placement stage puts 808 spare cells where release 1.1 had 818, from
   the same script on the folded netlist: 140 grid clusters where route-6 had
   142, with the same five site clusters. The grid drops a point that snaps
