@@ -25,7 +25,7 @@ include flow/handoff.mk
 .PHONY: own-checks latency four-state four-state-final scan-shift scan-shift-placed topmetal2 port-compare port-compare-final em-check spares frozen-start
 
 own-checks: latency four-state four-state-final scan-shift topmetal2 port-compare-final kit-diff em-check spares \
-	view-flat
+	view-flat strict-antenna
 
 # read-to-LLR latency of the RTL, limit 14 cycles
 latency:

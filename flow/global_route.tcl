@@ -20,11 +20,17 @@ foreach grid [[ord::get_db_block] getTrackGrids] {
 }
 close $handle
 
-# Antenna diodes at the SRAMs come from the router's repair below, like any other. The kit's
-# SRAM abstracts state an antenna gate area for each input pin and a diffusion area for each
-# output, so check_antennas, here and in sign-off, judges the nets across their edge.
-# (With the diodes that route-3 placed by hand taken out, check_antennas found 27 nets over
-# the limit on that layout, most of them SRAM data inputs.)
+# The kit's SRAM abstracts state an antenna gate area for each input pin and a diffusion area
+# for each output, so check_antennas, here and in sign-off, judges the nets across their edge,
+# and the router's repair below adds diodes where it finds a net over the limit. The SRAM
+# inputs that logic drives also get a diode each in front of their pin (flow/macro_diodes.tcl),
+# for the tightened antenna deck.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+set macro_diodes [place_macro_diodes [ord::get_db_block] sg13g2_antennanp $reports/6_groute_macro_diodes.rpt]
+puts "macro diodes: $macro_diodes"
+detailed_placement
+check_placement -verbose
+global_connect
 
 # global route
 # Metal2 is the cells' pin layer and crowds first. Reserving most of it, and half of Metal3,

@@ -54,7 +54,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb FORCE
 		$(OPENROAD) -log $(BUILD)/logs/5_cts.log flow/cts.tcl
 
 $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb FORCE
-	$(STAGE) groute $@ flow/global_route.tcl $(SESSION) $(BUILD)/5_cts.odb $(CONSTRAINTS) -- \
+	$(STAGE) groute $@ flow/global_route.tcl flow/macro_diodes.tcl $(SESSION) $(BUILD)/5_cts.odb $(CONSTRAINTS) -- \
 		$(OPENROAD) -log $(BUILD)/logs/6_groute.log flow/global_route.tcl
 
 $(BUILD)/6_route.odb: $(BUILD)/6_groute.odb FORCE
