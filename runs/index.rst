@@ -259,10 +259,12 @@ measured at seven transitions, and the view against flat reading of both
 levels at the slow and fast corners.
 
 Mutant survivors of the bench, from the mutant check on the RTL and bench of
-release 1.0. The default draw on release 2.0's sources, with ECO 1 folded in
-and the bench at 10.00 ns, catches 29 of 30 and 19 of 20 in control logic,
-with the same two survivors, 22 and 109 (``make function``, run in CI).
-Draws 2 and 3 were not drawn again on release 2.0's sources.
+release 1.0. The default draw on release 2.0's sources, with ECO 1 and the
+cell input's core-reset mend folded in and the bench at 10.00 ns, catches 29
+of 30 and 19 of 20 in control logic, with the same two survivors, numbered
+22 and 110 there (110 is release 1.0's 109, ``i_complete`` never reset;
+``make function``, run in CI). Draws 2 and 3 were not drawn again on release
+2.0's sources.
 
 .. list-table::
    :header-rows: 1

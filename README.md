@@ -124,8 +124,10 @@ when made again with another count. `SIGNOFF_JOBS` (default `THREADS`)
 sets the cores of the sign-off run alone. `SIGNOFF_FLAGS=--release` runs the
 sign-off command at its release bars.
 
-scripts/spare_eco.tcl is release 1.2's spare-mapping script (ECO 1), kept
-for a later metal-only ECO; make does not run it.
+scripts/spare_eco.tcl is release 1.2's spare-mapping script (ECO 1). It
+runs at commit 01533d0 (release 1.2), where `make signoff` applies it to
+release 1.1's routed database for level `dmap_eco1`. On main it is kept for
+a later metal-only ECO, and neither make nor CI runs it.
 
 ## Test command
 
@@ -186,12 +188,22 @@ command, which is the project's sign-off.
 - `LANES` stays at 16. Fewer lanes (12 to 15) would come nearer the planned
   32,000 instances but break the 14-cycle latency bound and leave only two
   passes per window (doc/plan.rst, Throughput).
-- Two mutants of the default draw survive the bench at 10.00 ns, 22 and 109,
-  the same two as in release 1.0 (runs/index.rst). One is equivalent, the
-  other has no effect at the ports. Draws 2 and 3 left five more in release
-  1.0 and were not drawn again. None of them gained a test, since none
-  changes a port in functional use. That rests on side-by-side simulation
-  against the original RTL (tests/survivors/), and on a proof for 92 only.
+- Two mutants of the default draw survive the bench at 10.00 ns, 22 and 110,
+  the same two as release 1.0's 22 and 109 (runs/index.rst). One is
+  equivalent, the other has no effect at the ports. Draws 2 and 3 left five
+  more in release 1.0 and were not drawn again. None of them gained a test,
+  since none changes a port in functional use. That rests on side-by-side
+  simulation against release 1.0's RTL (tests/survivors/), and on a proof
+  for 92 only. That proof assumes each cell reset lasts nine `cell_clk`
+  edges, where the minimum reset of 150 ns guarantees eight.
+- The unit benches of the core (`tests/unit/run.sh`, runs `core_*`; not
+  run by make or CI) fail since the erasure code was folded in: they still
+  clip an extrinsic field of -32 to a prior of -7, where the block writes 0.
+  The input runs pass.
+- A beat taken within one flop's resolution window of the `core_clk` edge
+  at which `core_rst_n` falls can be parsed before the core side stops and
+  then dropped with the parser's state (Gimhae-DMAP plan, Clocks, resets
+  and modes). RTL simulation does not model it and no test covers it.
 - The floorplan's `cell_*` pin pattern also matches `cell_clk` and
   `cell_rst_n`, which leaves two empty pin slots on the west edge. The pins
   stay as release 1.0 placed them, since they are frozen.
