@@ -15,11 +15,13 @@ for them unchanged. Other figures name the run that gave them. The routed
 database of release-1.0 is byte for byte that of route-4, and release-1.1's
 is route-6's.
 
-Release 2.0, the 100 MHz grade, is being closed on the main line and is not
-signed off. It keeps release 1.2's function, pins, pin order and outline, and
-the decoder links' outside delays in ns (doc/plan.rst, Timing budget at
-100 MHz). These notes describe release 1.2's hand-off set until release 2.0
-has one.
+Release 2.0, the 100 MHz grade, is on the main line: its layout gave
+SIGNOFF PASS with ``core_clk`` at 10.00 ns (run signoff-2.0), but it has not
+been released and has no hand-off set yet. It keeps release 1.2's pins, pin
+order and outline, and the decoder links' outside delays in ns (doc/plan.rst,
+Timing budget at 100 MHz), and changes one port behaviour, a core reset
+alone (Resets). These notes describe release 1.2's hand-off set until
+release 2.0 has one.
 
 Changes in release 1.2
 ----------------------

@@ -246,6 +246,29 @@ the seven macros, and a final count leaves out fill.
      - not run
      - not read
      - timing_10ns.rst
+   * - layout-2.0
+     - ``make final THREADS=8`` on the release 2.0 sources with the cell
+       input's core-reset mend, the ECO stage's parasitics on both paths and
+       diodes in front of the SRAM inputs, from synthesis to GDS; the ECO
+       stage took its repair path
+     - +0.270
+     - 0
+     - +0.049
+     - 0
+     - 0 router
+     - 47,014 synthesized, 56,261 final without fill
+     - layout_2_0.rst
+   * - signoff-2.0
+     - ``make signoff THREADS=8 SIGNOFF_JOBS=8`` on layout-2.0: views,
+       routed timing, sign-off on ``dmap_100mhz`` (SIGNOFF PASS, default
+       bars) and the own checks, strict-antenna among them
+     - +0.270
+     - 0
+     - +0.049
+     - 0
+     - 0 router, sign-off drc passed (main rules)
+     - 56,261 final without fill
+     - layout_2_0.rst, signoff.csv
 
 Four records belong to no single run: planted_faults.rst shows each own check
 failing once on a planted fault, handoff_reading.rst reads the hand-off views

@@ -9,48 +9,55 @@ values come back as priors for the next pass over the same 8,100-cell
 window. Seven SRAM macros hold two windows and the priors. The same RTL also
 synthesizes on sky130 as a reference.
 
-![placed layout at 100 MHz](runs/place_100mhz.png)
+![routed layout at 100 MHz](runs/final_100mhz.png)
 
-The picture is the placed design of run place-100mhz (runs/index.rst), drawn
-by flow/layout_image.py in the placement stage from the placed DEF, with the
-release 2.0 sources at 10.00 ns on release 1.x's floorplan: window memories
-west, enhanced priors east, core priors in the south row, logic in the
-central band.
+The picture is the final layout of run layout-2.0 (runs/index.rst), drawn by
+flow/stream.py in the GDS stage from the final DEF, with the release 2.0
+sources at 10.00 ns on release 1.x's floorplan: window memories west,
+enhanced priors east, core priors in the south row, logic in the central
+band.
 
-**Main is release 2.0 in progress, not signed off.** Release 2.0 is the
+**Main is release 2.0, signed off at 10.00 ns and not yet released.**
+Release 2.0 is the
 100 MHz grade: release 1.2's function, with ECO 1's erasure code folded
 into the RTL, closed with `core_clk` at 10.00 ns (level `dmap_100mhz`,
 signoff/dmap_100mhz.toml) on new base layers, as a drop-in for release 1.2
 at the chip's top level and at both decoders, cycle for cycle. Its outline,
 pins and pin order are release 1.0's, held by the sign-off frozen check.
 The decoder links keep release 1.x's outside delays in ns (doc/plan.rst,
-Timing budget at 100 MHz). So far the sources are folded, the bench passes
-every run at 10.00 ns, and the flow has placed and globally routed the
-design with release 1.x's floorplan and settings. The design does not yet meet 10.00 ns
-(runs/timing_10ns.rst), and signoff/pending lists the setup miss.
+Timing budget at 100 MHz). Its one change of port behaviour from release
+1.2 is a core reset alone: the cell input keeps the beats that it takes
+before the cell side sees the reset and parses them after the release
+(doc/interface.rst, Resets). Run layout-2.0 laid it out from synthesis to
+GDS with release 1.x's floorplan and settings, and antenna diodes in front
+of the SRAM inputs; run signoff-2.0 gave SIGNOFF PASS on `dmap_100mhz` at
+the default bars, with every own check passing (runs/layout_2_0.rst). It has
+not been rebuilt from a clean checkout at the release bars, and has no
+hand-off set yet.
 
 ## Targets and results
 
-Release 2.0's column gives what main has measured so far. Release 1.2's
+Release 2.0's column gives run signoff-2.0 on run layout-2.0's layout
+(`make signoff THREADS=8 SIGNOFF_JOBS=8`). Release 1.2's
 column is the signed-off release at 88 MHz, from runs record-1.2 and
 release-1.2 (the ECO level `dmap_eco1`).
 
 | target | specification, release 2.0 | release 2.0 (main) | release 1.2 |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 100 MHz, WNS >= 0 | placed, ideal clocks: WNS -0.109 ns, TNS -34.47 ns (run place-100mhz); after the tree and global route, repaired: +0.002 ns on the global-route estimate (run groute-100mhz); release 1.2's routed database at 10.00 ns: WNS -0.392 ns (run reading-1.2-10ns) | 88 MHz: WNS +0.927 ns in mode func, +5.834 ns in mode shift, routed and extracted |
-| hold | >= 0 at every corner | +0.016 ns at the fast corner on the global-route estimate (run groute-100mhz) | +0.075 ns (fast corner, both modes) |
-| decoder link budgets | 7.384 ns outside on `edec_*`, 4.544 ns on `cdec_*` | in the constraints; the `--early` run in CI passes | 65% and 40% of 11.36 ns (the same ns) |
-| window throughput | <= 132,000 cycles | 131,736 cycles (`bench_window_cycles` at 10.00 ns, CI) | 131,736 cycles |
-| read-to-LLR latency | 13 cycles, bound 14 | 13 cycles on every beat of both links (`make latency`, CI) | 13 cycles |
-| cells | about 32,000 planned, 64,000 ceiling | 47,003 synthesized, 53,330 placed (808 spares, 1,753 tie cells) | 47,003 synthesized, 54,725 final without fill |
-| outline | release 1.0's die, at most 7,773,800 um2 | 3,527.52 x 2,203.74 um, release 1.x's floorplan (CI floorplan check) | the same, held by the sign-off frozen check |
+| core clock, slow corner with 5% OCV | 100 MHz, WNS >= 0 | WNS +0.270 ns in mode func, +4.858 ns in mode shift, routed and extracted | 88 MHz: WNS +0.927 ns in mode func, +5.834 ns in mode shift, routed and extracted |
+| hold | >= 0 at every corner | +0.049 ns (fast corner, both modes) | +0.075 ns (fast corner, both modes) |
+| decoder link budgets | 7.384 ns outside on `edec_*`, 4.544 ns on `cdec_*` | in the constraints that sign-off timed; worst output setup +0.796 ns (`edec_llr_valid`, slow) | 65% and 40% of 11.36 ns (the same ns) |
+| window throughput | <= 132,000 cycles | 131,736 cycles (`bench_window_cycles` at 10.00 ns) | 131,736 cycles |
+| read-to-LLR latency | 13 cycles, bound 14 | 13 cycles on every beat of both links (`make latency`) | 13 cycles |
+| cells | about 32,000 planned, 64,000 ceiling | 47,014 synthesized, 56,261 final without fill (1,072 antenna diodes, 961 of them at the SRAM inputs) | 47,003 synthesized, 54,725 final without fill |
+| outline | release 1.0's die, at most 7,773,800 um2 | 3,527.52 x 2,203.74 um, held by the sign-off frozen check | the same, held by the sign-off frozen check |
 | utilization | 52% at start | 52% placed (cells and macros over the core) | 53.0% routed |
-| static IR drop | <= 3% per rail | placement estimate with the stage's feed points, slow corner: 1.30% on VDD, 1.19% on VSS (run place-100mhz) | 0.076% on VDD, 0.088% on VSS |
-| grid electromigration | within the kit's DC limits | not measured | worst 0.202 of the DC limit |
-| power | none | not measured | 55.60 mW in the sign-off workload at the typical corner |
-| routing layers | Metal1 to Metal5 signals, TopMetal1 supply | not routed | Metal2 to Metal5 signals, no TopMetal2 |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass (CI); the whole run not made | SIGNOFF PASS at the release bars |
-| port result 1: IHP against sky130 | the same LLR beats on the same cycles | not run on release 2.0's netlists | identical on 16,200 beats a link |
+| static IR drop | <= 3% per rail | 0.087% on VDD, 0.081% on VSS | 0.076% on VDD, 0.088% on VSS |
+| grid electromigration | within the kit's DC limits | worst 0.172 of the DC limit (`em-check`) | worst 0.202 of the DC limit |
+| power | none | 62.82 mW in the sign-off workload at the typical corner | 55.60 mW in the sign-off workload at the typical corner |
+| routing layers | Metal1 to Metal5 signals, TopMetal1 supply | Metal2 to Metal5 signals, no TopMetal2 | Metal2 to Metal5 signals, no TopMetal2 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at the default bars (31 checks), and every own check passes | SIGNOFF PASS at the release bars |
+| port result 1: IHP against sky130 | the same LLR beats on the same cycles | identical on 16,200 beats a link, synthesized and final netlists (`port-compare-final`) | identical on 16,200 beats a link |
 | port result 2: only the wrappers differ | memory and clock-gate wrappers only | `KIT DIFF PASS` (CI) | `KIT DIFF PASS` |
 
 ## Releases
@@ -65,7 +72,7 @@ final DEF from an empty build folder.
 | 1.0 | 7af9247 | `dmap` | 88 MHz (11.36 ns) | `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`, as run release-1.0 did | SIGNOFF PASS, run release-1.0 |
 | 1.1 | ee660cd | `dmap` | 88 MHz | `make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`, as run release-1.1 did | SIGNOFF PASS, run release-1.1 |
 | 1.2 | 01533d0 | `dmap` and `dmap_eco1` (ECO 1 in metal on 1.1) | 88 MHz | `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`, as run release-1.2 did (3 h 25 min) | SIGNOFF PASS on both levels, run release-1.2 |
-| 2.0 | main | `dmap_100mhz` | 100 MHz (10.00 ns) | `make signoff` | not signed off |
+| 2.0 | main | `dmap_100mhz` | 100 MHz (10.00 ns) | `make signoff THREADS=8 SIGNOFF_JOBS=8`, as run signoff-2.0 did | SIGNOFF PASS at the default bars, run signoff-2.0; not released |
 
 `make handoff` in the same checkout builds a release's hand-off set. Release
 1.x's runs and records stay in runs/ (runs/release_1_0.rst,
@@ -152,14 +159,8 @@ command, which is the project's sign-off.
 
 ## Known gaps
 
-- Release 2.0 does not meet 10.00 ns yet. Placed with release 1.x's
-  floorplan and settings, the SRAM reads miss with ideal clocks; after the
-  tree and global route the design passes by 2 ps on estimates, with the
-  east link worst; and release 1.2's routed database misses 10.00 ns by
-  0.392 ns on the east link (runs/timing_10ns.rst). The timing work has not
-  started.
-- Release 2.0 has not been routed in detail, so hold, IR drop, electromigration,
-  power, DRC, LVS, antennas and both port results are not measured on it.
+- Release 2.0 has not been rebuilt from a clean checkout at the release
+  bars (`SIGNOFF_FLAGS=--release`), and `make handoff` has not run on it.
 - The kit's tightened antenna deck (`make strict-antenna`) fails on the
   signed-off releases' GDS: on release 1.2's ECO GDS, 4 SRAM input gates
   inside `u_prior_enh_low` reach ratios of 222.1 to 227.0, over the 220
@@ -167,8 +168,8 @@ command, which is the project's sign-off.
   217.7; release 1.1's GDS gives the same gates and ratios
   (runs/release_1_2.rst). Release 1.x's `make signoff` did not run the
   check. On main, `make signoff` runs it among the own checks, so a passing
-  `make signoff` includes it; it has not yet run on a release 2.0 GDS, and
-  signoff/pending lists the miss.
+  `make signoff` includes it. On release 2.0's GDS (run signoff-2.0), with a
+  diode in front of each SRAM input that logic drives, it gives no marker.
 - The placement stage puts 808 spare cells where release 1.1 had 818, from
   the same script on the folded netlist: 140 grid clusters where route-6 had
   142, with the same five site clusters. The grid drops a point that snaps
