@@ -459,7 +459,9 @@ both reset ports must be asserted.
        falls within four ``cell_clk`` cycles. Every beat taken after
        ``core_rst_n`` falls, and every earlier one that the core side had
        not yet taken, stays in the queue and is parsed after the release,
-       in order, as the first beats after the reset. The core reset must
+       in order, as the first beats after the reset; the one exception,
+       at the synchronizers' resolution, is in Gimhae-DMAP plan, Clocks,
+       resets and modes. The core reset must
        also reset both decoders, which drop partial codewords and pending
        extrinsic beats.
    * - ``cell_rst_n`` alone
